@@ -120,3 +120,7 @@ max = 9
 [[goal]]
 figure = "bench_max_mbist_cycles"          # full MBIST run, all macros in parallel
 max = 15000
+
+[[goal]]
+figure = "die_area_um2"                    # outline set at RTL freeze: 50% starting utilization at 4.5:1, 445.2 x 102.1 um
+max = 45500
