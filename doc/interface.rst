@@ -572,12 +572,35 @@ Each set has three pseudo-LRU bits p0, p1 and p2, all 0 after ``rst_n``. The vic
 Requests, fills and revocations use the cache one at a time through one port, and each sees every change made by those before it. A request's position in that order is fixed by when its header reads the set. A fill or revocation takes port cycles that no header needs, by these rules:
 
 - Operations may delay the headers once. Any header held back by an operation's port cycle uses that delay up.
-- The delay is free again only after a cycle in which the ingress FIFO held no flit, payload included, and no header stood in its input register.
+- The delay is free again only after a cycle in which the ingress FIFO held no flit, payload included, and no header stood in its input register. We call such a cycle empty.
 - A revocation takes any idle cycle.
-- A fill started in an idle cycle keeps the port in the next cycle for its write. A header that arrives in that second cycle waits one cycle, and that wait uses up the delay. A fill therefore starts in an idle cycle only while the FIFO is empty in that sense or the delay is unused.
-- An operation that has waited 32 port cycles, or that takes a stall cycle, goes only while the delay is unused.
+- A fill takes an idle cycle in which two or more payload flits of the current packet are still owed to the payload buffer. The current packet is the one whose header the lookup took last, and its owed flits are its implied payload flits not yet passed on, padding flits included. The next header cannot reach the port before the fill's second cycle has passed, so such a fill delays nothing.
+- A fill may also start in any other idle cycle, but it then keeps the port in the next cycle for its write, and a header that arrives in that cycle waits one cycle and uses up the delay. Such a start is allowed only while the delay is unused or the cycle before it was empty.
+- An operation that has waited 32 cycles, or that takes a stall cycle, goes only while the delay is unused.
 
-At most two stolen port cycles therefore stand ahead of a hit. A link that sends a header in every cycle without a gap holds fills and revocations back for as long as it does so, which the link's 200 Gb/s (69% of the flit rate) rules out in operation. A fill that finds the queue empty, with no header arriving meanwhile, is seen by every header that reaches the west pins 16 cycles or more after its last beat.
+At most two stolen port cycles therefore stand ahead of a hit.
+
+While memory credits, table entries, payload buffer space and NACK FIFO space are available, an operation at the head of the queue waits only in these cases:
+
+- A header takes the port in that cycle. The operation then goes in the next cycle unless that cycle has a header too, or holds a fill back for one of the reasons below.
+- A fill waits while the delay is used, no cycle is empty and the current packet owes fewer than two payload flits. This holds for as long as the link sends packets with at most one implied payload flit (READ, ATOMIC, short WRITE, malformed) and never lets the FIFO become empty. The cycle after a header with two or more implied payload flits is taken, the fill goes.
+- An operation that has waited 32 cycles goes in the first cycle after an empty cycle, if it has not gone before.
+
+The link's 200 Gb/s is 0.69 flits a cycle, so it sends at most 45 flits in any 64 consecutive cycles. At that rate, and with no stall, the FIFO and its input register (at most 8 flits, one a link credit) become empty within every 64 cycles, so no operation waits more than 64 cycles. A link that sends back-to-back packets with at most one payload flit each at one flit a cycle, after a delay has left a flit in the FIFO, holds fills back for as long as it does so.
+
+In a stream of 8-flit WRITE packets at one flit a cycle, 7 cycles of every 9 have two or more payload flits owed. A fill at the queue head then waits at most 2 cycles and a revocation at most 1, and neither delays a header. A fill that finds the queue empty, with no header arriving meanwhile, is seen by every header that reaches the west pins 16 cycles or more after its last beat.
+
+Revocation acknowledge in a write stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We give the bound at the pins for a revocation that arrives while the link sends 8-flit WRITE packets back to back at one flit a cycle. It holds while memory credits, table entries and ``rvk_ack_`` credits are available, the link grants ``lnk_rsp_`` credits ahead of need, no NACK waits and no other revocation is queued ahead of it.
+
+- Let T be the cycle in which ``rvk_valid`` is high and k the number of fills queued ahead of the revocation.
+- Let M be the last cycle in which ``mem_rsp_eop`` is high for a forwarded request whose header was at the west pins in or before cycle T + 2 + 6k. M is T when there is no such response.
+- ``rvk_ack_valid`` is high in a cycle no later than max(T + 10 + 6k, M + 6).
+- A REFUSED acknowledge comes no later than T + 8 + 6k.
+
+The first term is the queue, the port and the 3 edges of the snapshot sample. The second is the response path from the east pins to the table, the retirement and the acknowledge register.
 
 Fills and revocations
 ---------------------

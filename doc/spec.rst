@@ -111,13 +111,25 @@ The eight cache macros have one port each, shared by headers, fills, revocations
 - Operations may delay the headers once. That one delay is used up by any header held back by an operation's port cycle, whatever the cause (a forced access, a stall cycle, or the second cycle of a fill started in an idle cycle), and by a held header that must read its set again.
 - The delay is restored at an edge whose cycle had no flit in the ingress FIFO, payload flits included, and no header in the input register. A payload flit alone in the input register counts as empty.
 - A revocation starts in any idle cycle, because it delays nothing.
-- A fill starts in an idle cycle only while the ingress FIFO is empty in that sense or the delay is unused. Its second cycle may then hold back a header that arrives, which uses the delay up.
+- A fill starts in an idle cycle in which the current packet still owes two or more payload flits (``payload_owed``, a flop set from the next value of the ingress flit count). No header can reach the lookup in the fill's second cycle then, so the start delays nothing.
+- In any other idle cycle a fill starts only while the ingress FIFO was empty in the cycle before (``ing_empty_last``) or the delay is unused. Its second cycle may then hold back a header that arrives, which uses the delay up.
 - An operation may also take a stall cycle, but the held header must then read its set again, so that is allowed only while the delay is unused.
 - An operation that has waited 32 port cycles takes the port anyway, again only while the delay is unused.
 - Macro outputs are valid only in the cycle after a read. A header held in E2 or E3, by a stall or by a taken port, reads its set again before it advances.
 - An operation's key stands from the cycle before it is offered to the port until it decides, so the granted set comes from a register and the queue's read path stays off the macro address.
 
 With these rules at most two stolen port cycles stand ahead of any hit, so hit latency stays at 9 cycles or less while memory credits and table entries are available. The bench's largest hit latency is 8 cycles (bench at commits 6ce3b42 and c512a0e). The link brings at most 69% of the flit rate (see Sizes and margins), so the FIFO drains and the waiting operation goes.
+
+The payload rule came after placement. In a stream of 8-flit writes at one flit a cycle, a fill started idle holds one header back a cycle, which uses the delay and leaves one flit in the FIFO in every later cycle. Without the rule a second fill, and every revocation queued behind it, then waited until the link left a gap, although 8 of every 9 cycles need no port. With it a fill waits at most 2 cycles in that stream and a revocation at most 1. Only packets with at most one payload flit, sent without a gap after a delay, still hold fills back. The interface specification states that condition and the acknowledge bound that follows.
+
+The macro address is driven by one multiplexer from registers in every case. Routed timing of run R2 missed by 69.5 ps from the FIFO's valid bits through ``empty``, the 256-bit head bypass, ``hdr_valid``, the port select and one set net that fanned out to all 64 address pins over 143 um. We therefore register, one cycle early and with no added stage:
+
+- the FIFO's emptiness, from the next valid bits, as the bypass select
+- ``hdr_valid``, from the next head and the next flit count
+- the arriving header's set (region[7:0]) from the FIFO's next head, once for each tag and descriptor pair and once for the valid-bit index. The copies carry the ``keep`` attribute, since synthesis merges equal registers.
+- the fill's write cycle and the 32-cycle wait, which take part in the select
+
+The port selects are now a few gates from registers, and each set copy drives the two macros of its pair. The RTL asserts that every copy equals the value it replaces.
 
 The plan had a lookahead from the west pins (``hdr_next``) that let a fill start whenever no header arrived in the next cycle. It put the 400 ps west input delay on the fill start, the macro address and the FIFO pop, and missed timing by 336 ps at the first placement (run P1), so it was removed. The delay must count payload flits as well as headers. With headers only, the pipeline model finds a hit of 10 cycles. A forced fill holds a write header back 2 cycles, and a second fill starts while that header's payload flits drain ahead of the watched hit (see Protocol models). The ingress FIFO's ``header_waiting`` therefore counts every stored flit, whatever its name suggests.
 
@@ -262,19 +274,19 @@ We check the revocation protocol with two small Murphi models, at the smallest s
      - 2 regions, 2 table entries (``OT_DEPTH``), generations 0 and 1 (1 stands for 255), filter of 4, 2 fill beat credits (8), 2 revocation credits (4), 1 acknowledge credit
      - no access under a revoked generation reaches memory after its acknowledge, fills and revocations take effect in arrival order, every revocation is acknowledged with the right status and generation, no deadlock over a reset of ``clk`` alone
      - 3,465,222
-     - 85 s
+     - 87 s
    * - pipeline model
      - 2 regions, 2 table entries, 1 ingress flit, no payload, forced access after 2 port cycles (32)
      - a held header never compares another read's macro outputs, no request under an acknowledged revocation leaves for memory, every revocation is acknowledged, no deadlock
-     - 3,963,930
-     - 232 s
+     - 4,559,418
+     - 260 s
    * - pipeline model, latency size
      - 1 region, 1 table entry, 3 ingress flits, 1 payload flit a request (8)
      - as above, and a hit leaves within 9 cycles unless a table-full, NACK-FIFO-full or memory-credit stall has met it since the block was last empty of headers
-     - 1,874,207
-     - 145 s
+     - 1,939,763
+     - 151 s
 
-All three pass with the port rule of the RTL, with no error and no deadlock. The pipeline run takes 232 of its 300 s, so it has little room to grow at this size. A fourth run at the latency size with 3 payload flits a request and 4 ingress flits, safety checks only, passes with 67,347,471 states in 986 s. It is outside ``make model`` because of its length.
+All three pass with the port rule of the RTL, with no error and no deadlock. The pipeline run takes 260 of its 300 s, so it has little room to grow at this size. The payload rule of Cache port needs two payload flits a request before it can act, and at 3 ingress flits that size did not finish in 8 minutes (over 17 million states), so a run at the latency size with 2 ingress flits and 2 payload flits a request checks it instead. Its search reached all 9,150,089 states in about 250 s without an error, so the safety and latency checks pass. The liveness proof that follows had not finished after 10 minutes and was stopped, so that run is outside ``make model``. A fourth run at the latency size with 3 payload flits a request and 4 ingress flits, safety checks only, passes with 67,347,471 states in 986 s. It is outside ``make model`` because of its length.
 
 The message model leaves out:
 
@@ -291,7 +303,7 @@ The pipeline model leaves out:
 - reset, REFUSED and generations (a revocation revokes every copy of its region so far, and the message model covers a newer fill ahead of a revocation)
 - bounds and rights (a hit passes or is NACKed by free choice), the payload buffer (it never fills), the NACK FIFO and memory credits (free inputs), and response timing (a response retires its entry at any edge after its request left)
 - the pseudo-LRU, more than one set or way, E1 to E2 credit timing (credits equal the ingress room) and the counters
-- forced access after 32 port cycles (it uses 2)
+- forced access after 32 port cycles (it uses 2), and packets that end short, whose padding flits the RTL counts as owed
 - the E6 hand-off, which it treats as a combinational stall of E2 to E5, where the RTL stops on a registered hold with a spare register in E6, so the cycles in which the port sees a stall differ
 
 The checker watches one request at a time for its generation and its latency. This is sound because any request can be the watched one. At the latency size a request has at most one payload flit, which is too small to show that the ingress emptiness must count payload flits. Only the longer run above shows that.
@@ -300,6 +312,7 @@ What the models found:
 
 - The pins-only lookahead of the plan let a hit take 10 cycles. A forced fill holds a write header back 2 cycles, and a second fill starts while the FIFO head is that header's payload flit with the watched header behind it. The first fix widened the lookahead, which could not meet timing, so the RTL and the model now use the rule in Cache port. Replayed under it, that trace ends at 9 cycles and the case of three stolen port cycles from the design review at 8.
 - The revoked-key filter holds a late fill only for four revocations. With the filter cut to one key, a fill beat of (A, 0) still on its way is overtaken by the revocation of (A, 0), which is acknowledged, and by a revocation of (B, 0), which pushes A out of the filter. The fill then installs generation 0 after its acknowledge, and a request with key (A, 0) is forwarded. This gives the integration rule on ``fill_`` and ``rvk_`` in the interface specification.
+- A fill may start on the FIFO emptiness of the cycle before instead of the present cycle, which takes the FIFO's valid bits off the macro address. Every run passes with it. A fill started on owed payload must see two owed flits. With one, it can start on the last payload flit after the delay is used, its write cycle holds the next header back once more, and a hit takes 10 cycles.
 
 Each rule below was taken out of a copy of a model, which then failed as shown.
 
@@ -331,7 +344,7 @@ Each rule below was taken out of a copy of a model, which then failed as shown.
    * - forced access only while the delay is unused
      - pipeline
      - hit latency 10
-   * - a fill in an idle cycle only with the FIFO empty or the delay unused
+   * - a fill in an idle cycle only with the FIFO empty in the cycle before, the delay unused or two payload flits owed
      - pipeline
      - hit latency 10
    * - a fill's second cycle that holds a header back uses the delay
@@ -339,6 +352,9 @@ Each rule below was taken out of a copy of a model, which then failed as shown.
      - hit latency 10
    * - the FIFO emptiness counts payload flits
      - pipeline, 3 payload flits
+     - hit latency 10
+   * - a fill on owed payload only with two or more flits owed (one instead)
+     - pipeline, latency size
      - hit latency 10
 
 The stall-cycle clause and the rule that a re-read uses the delay are not shown necessary at these sizes, and the model passes without either. We keep both because each is a header delay that the latency bound has to count. A revocation restricted like a fill in idle cycles also passes, and the RTL leaves revocations free.

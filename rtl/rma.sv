@@ -112,6 +112,8 @@ module rma
   req_hdr_t      hdr;
   logic          hdr_ready;
   logic          ing_empty;
+  logic [7:0]    next_header_set;
+  logic          payload_owed;
 
   logic          dsp_valid;
   logic          dsp_ready;
@@ -166,12 +168,12 @@ module rma
   // CACHE AND PAYLOAD MACRO PORTS
   logic [3:0]    tag_ce;
   logic [3:0]    tag_we;
-  logic [7:0]    tag_addr;
+  logic [31:0]   tag_addr;       // own set copy per macro pair (review A1)
   logic [31:0]   tag_wd;
   logic [127:0]  tag_rd;
   logic [3:0]    dsc_ce;
   logic [3:0]    dsc_we;
-  logic [7:0]    dsc_addr;
+  logic [31:0]   dsc_addr;
   logic [127:0]  dsc_wd;
   logic [511:0]  dsc_rd;
   logic [1:0]    pay_ce;
@@ -214,6 +216,8 @@ module rma
     .hdr            (hdr),
     .hdr_ready      (hdr_ready),
     .ing_empty      (ing_empty),
+    .next_header_set (next_header_set),
+    .payload_owed   (payload_owed),
     .dsp_valid      (dsp_valid),
     .dsp_ready      (dsp_ready),
     .dsp_forward    (dsp_forward),
@@ -236,6 +240,8 @@ module rma
     .hdr               (hdr),
     .hdr_ready         (hdr_ready),
     .ing_empty         (ing_empty),
+    .next_header_set   (next_header_set),
+    .payload_owed      (payload_owed),
     .tag_ce            (tag_ce),
     .tag_we            (tag_we),
     .tag_addr          (tag_addr),
@@ -357,7 +363,7 @@ module rma
       .clk           (clk),
       .ce            (tag_ce[way]),
       .we            (tag_we[way]),
-      .addr          (tag_addr),
+      .addr          (tag_addr[8*way +: 8]),
       .wd            (tag_wd),
       .rd            (tag_rd[32*way +: 32]),
       .bist_en       (bist_en),
@@ -377,7 +383,7 @@ module rma
       .clk           (clk),
       .ce            (dsc_ce[way]),
       .we            (dsc_we[way]),
-      .addr          (dsc_addr),
+      .addr          (dsc_addr[8*way +: 8]),
       .wd            (dsc_wd),
       .rd            (dsc_rd[128*way +: 128]),
       .bist_en       (bist_en),

@@ -10,6 +10,8 @@ module rma_cache_port
   input  req_hdr_t     hdr,
   output logic         hdr_ready,
   input  logic         ing_empty,
+  input  logic [7:0]   next_header_set,  // region[7:0] of the head after this edge
+  input  logic         payload_owed,     // no header can arrive next cycle
 
   // PIPELINE
   input  logic         hold,
@@ -33,13 +35,13 @@ module rma_cache_port
   // TAG MACROS
   output logic [3:0]   tag_ce,
   output logic [3:0]   tag_we,
-  output logic [7:0]   tag_addr,
+  output logic [31:0]  tag_addr,       // one set a way
   output logic [31:0]  tag_wd,
 
   // DESCRIPTOR MACROS
   output logic [3:0]   dsc_ce,
   output logic [3:0]   dsc_we,
-  output logic [7:0]   dsc_addr,
+  output logic [31:0]  dsc_addr,
   output logic [127:0] dsc_wd
 );
 
@@ -51,6 +53,8 @@ module rma_cache_port
   logic         e2_open;
   logic         e2_stalled;
   logic         fill_write;
+  logic         ing_empty_last;
+  logic         wait_full;
   logic         header_arriving;
   logic         header_again;
   logic         header_need;
@@ -73,11 +77,10 @@ module rma_cache_port
   logic         use_held_set;
   logic         delay_seen;
   logic [7:0]   held_set;
-  logic [7:0]   port_set;
+  logic [7:0]   index_set;
   logic [127:0] op_desc_held;
 
   // E2 STATE
-  assign fill_write = op_decide & ~op_revoke;
   assign e2_advance = e2_valid & e2_fresh & ~hold;
   assign e2_hold    = e2_valid & ~e2_advance;
   assign e2_open    = ~e2_valid | e2_advance;
@@ -93,16 +96,17 @@ module rma_cache_port
 
   assign idle_start = ~header_again & ~e2_stalled;
 
-  // A header that arrives in a fill's second cycle waits one cycle. The fill starts in
-  // an idle cycle only while the ingress FIFO is empty or the one delay granted until it
-  // empties is unused, and such a wait uses that delay up. Looking ahead at the west
-  // pins instead would put a 400 ps input on the macro address path.
-  assign fill_idle_start = idle_start & (ing_empty | ~forced_taken);
+  // A header that arrives in a fill's second cycle waits one cycle, which uses up the one
+  // delay granted until the ingress FIFO has been empty. With two payload flits owed no
+  // header can arrive then, so the fill goes, and a stream at one flit a cycle no longer
+  // holds it back (Review of the changes after placement, A2). Every term is a flop, as
+  // the start selects the macro address.
+  assign fill_idle_start = idle_start & (ing_empty_last | ~forced_taken | payload_owed);
 
   // Taking a stall cycle can delay the held header by a re-read, so it is allowed only
   // while the one delay granted until the FIFO drains is unused.
   assign stall_start  = e2_stalled & ~forced_taken;
-  assign forced_start = (wait_count == FORCE_WAIT) & ~forced_taken;
+  assign forced_start = wait_full & ~forced_taken;
 
   always_comb begin
     if (op_kind) begin
@@ -150,33 +154,60 @@ module rma_cache_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_count <= '0;
+      wait_full  <= 1'b0;
     end else if (!op_valid || op_grant) begin
       wait_count <= '0;
-    end else if (wait_count != FORCE_WAIT) begin
+      wait_full  <= 1'b0;
+    end else if (!wait_full) begin
       wait_count <= wait_count + 6'd1;
+      wait_full  <= wait_count == FORCE_WAIT - 6'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      forced_taken <= 1'b0;
+      forced_taken   <= 1'b0;
+      ing_empty_last <= 1'b1;
     end else begin
-      forced_taken <= delay_seen | (forced_taken & ~ing_empty);
+      forced_taken   <= delay_seen | (forced_taken & ~ing_empty);
+      ing_empty_last <= ing_empty;
     end
   end
 
   // MACRO ADDRESS AND ENABLES
   // An operation's key stands from the cycle before op_valid rises, so the granted set is
   // taken from its register, and the queue's read path stays off the macro address. The
-  // arriving header and its set come last, so they take the last select. With no header
-  // arriving the held set is driven, which is the one read if the port reads at all.
+  // arriving header's set takes the last select. With no header arriving the held set is
+  // driven, which is the one read if the port reads at all.
   assign held_set     = (fill_write | grant_quiet) ? op_key_held[15:8] : e2_header.region[7:0];
   assign use_held_set = ~header_arriving | fill_write | grant_forced;
-  assign port_set     = use_held_set ? held_set : hdr.region[7:0];
-  assign header_set   = e2_hold ? e2_header.region[7:0] : hdr.region[7:0];
+  assign header_set   = e2_hold ? e2_header.region[7:0] : index_set;
 
-  assign tag_addr = port_set;
-  assign dsc_addr = port_set;
+  // The arriving header's set is registered a cycle early from the FIFO's next head, once
+  // for each tag and descriptor pair and once for the valid-bit index, so that no net
+  // drives all 64 address pins (routed timing, Review of the changes after placement, A1).
+  // The copies carry keep, as synthesis would otherwise merge them into one register.
+  (* keep *) always_ff @(posedge clk) begin
+    index_set <= next_header_set;
+  end
+
+  for (genvar way = 0; way < 4; way++) begin : g_pair
+    logic [7:0] arriving_set;
+
+    (* keep *) always_ff @(posedge clk) begin
+      arriving_set <= next_header_set;
+    end
+
+    assign tag_addr[8*way +: 8] = use_held_set ? held_set : arriving_set;
+    assign dsc_addr[8*way +: 8] = use_held_set ? held_set : arriving_set;
+
+    always_ff @(posedge clk) begin
+      if (rst_n && hdr_valid) begin
+        assert (arriving_set == hdr.region[7:0]);
+      end
+    end
+  end
+
   assign tag_we   = fill_way & {4{fill_write}};
   assign dsc_we   = fill_way & {4{fill_write}};
   assign tag_ce   = {4{read_all}} | tag_we;
@@ -210,11 +241,14 @@ module rma_cache_port
   end
 
   // OPERATION REGISTERS
+  // The fill's write cycle has its own flop, as it selects the macro address.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      op_decide <= 1'b0;
+      op_decide  <= 1'b0;
+      fill_write <= 1'b0;
     end else begin
-      op_decide <= op_grant;
+      op_decide  <= op_grant;
+      fill_write <= op_grant & ~op_kind;
     end
   end
 
@@ -233,6 +267,13 @@ module rma_cache_port
   always_ff @(posedge clk) begin
     if (rst_n && op_valid) begin
       assert (op_key == op_key_held);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (fill_write == (op_decide & ~op_revoke));
+      assert (wait_full == (wait_count == FORCE_WAIT));
     end
   end
 

@@ -26,6 +26,8 @@ module rma_flit_path
   output req_hdr_t     hdr,
   input  logic         hdr_ready,
   output logic         ing_empty,
+  output logic [7:0]   next_header_set,
+  output logic         payload_owed,
 
   // DISPATCH FROM LOOKUP
   input  logic         dsp_valid,
@@ -67,6 +69,8 @@ module rma_flit_path
     .hdr            (hdr),
     .hdr_ready      (hdr_ready),
     .ing_empty      (ing_empty),
+    .next_header_set (next_header_set),
+    .payload_owed   (payload_owed),
     .flit_valid     (flit_valid),
     .flit_data      (flit_data),
     .flit_pair_end  (flit_pair_end),

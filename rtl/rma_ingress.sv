@@ -19,6 +19,8 @@ module rma_ingress
   output req_hdr_t     hdr,
   input  logic         hdr_ready,
   output logic         ing_empty,
+  output logic [7:0]   next_header_set,  // region[7:0] of the head after this edge
+  output logic         payload_owed,     // two or more payload flits still owed
 
   // PAYLOAD TO BUFFER
   output logic         flit_valid,
@@ -59,21 +61,29 @@ module rma_ingress
   logic [255:0] head_data;
   logic         pop;
   logic         header_waiting;
+  logic         next_head_valid;
+  logic         next_head_sop;
 
   rma_ingress_fifo u_fifo (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .in_valid       (input_valid),
-    .in_sop         (input_sop),
-    .in_eop         (input_eop),
-    .in_data        (input_data),
-    .head_valid     (head_valid),
-    .head_sop       (head_sop),
-    .head_eop       (head_eop),
-    .head_data      (head_data),
-    .pop            (pop),
-    .header_waiting (header_waiting)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .in_valid        (input_valid),
+    .in_sop          (input_sop),
+    .in_eop          (input_eop),
+    .in_data         (input_data),
+    .arriving_valid  (lnk_req_valid),
+    .arriving_sop    (lnk_req_sop),
+    .arriving_set    (lnk_req_data[HDR_KEY_LSB + 8 +: 8]),
+    .head_valid      (head_valid),
+    .head_sop        (head_sop),
+    .head_eop        (head_eop),
+    .head_data       (head_data),
+    .pop             (pop),
+    .next_head_valid (next_head_valid),
+    .next_head_sop   (next_head_sop),
+    .next_head_set   (next_header_set),
+    .header_waiting  (header_waiting)
   );
 
   assign ing_empty = ~header_waiting;
@@ -136,10 +146,10 @@ module rma_ingress
   logic       take_payload;
   logic       send_pad;
   logic       early_header;
+  logic [3:0] flits_left_next;
+  logic       header_next;
 
   assign idle = flits_left == 4'd0;
-
-  assign hdr_valid    = head_valid & head_sop & idle;
   assign take_header  = hdr_valid & hdr_ready;
   assign drop         = head_valid & ~head_sop & idle;
   assign take_payload = head_valid & ~head_sop & ~idle & ~padding & flit_ready;
@@ -154,6 +164,38 @@ module rma_ingress
   assign flit_data     = head_data & {256{~padding}};
   assign flit_pair_end = odd | (flits_left == 4'd1);
 
+  always_comb begin
+    if (take_header) begin
+      flits_left_next = flits;
+    end else if (flit_valid) begin
+      flits_left_next = flits_left - 4'd1;
+    end else begin
+      flits_left_next = flits_left;
+    end
+  end
+
+  // Header present and payload owed are registered one cycle early, so that the cache
+  // port's address select and fill start come from flops (Review of the changes after
+  // placement, A1 and A2). With two flits owed no header can reach the lookup next cycle.
+  assign header_next = next_head_valid & next_head_sop & (flits_left_next == 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hdr_valid    <= 1'b0;
+      payload_owed <= 1'b0;
+    end else begin
+      hdr_valid    <= header_next;
+      payload_owed <= flits_left_next > 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (hdr_valid == (head_valid & head_sop & idle));
+      assert (payload_owed == (flits_left > 4'd1));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flits_left <= '0;
@@ -161,15 +203,14 @@ module rma_ingress
       odd        <= 1'b0;
       extra_seen <= 1'b0;
     end else begin
+      flits_left <= flits_left_next;
       if (take_header) begin
-        flits_left <= flits;
         padding    <= head_eop;
         odd        <= 1'b0;
         extra_seen <= 1'b0;
       end else begin
         if (flit_valid) begin
-          flits_left <= flits_left - 4'd1;
-          odd        <= ~odd;
+          odd <= ~odd;
         end
         if ((take_payload && head_eop) || early_header) begin
           padding <= 1'b1;

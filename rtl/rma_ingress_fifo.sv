@@ -10,6 +10,11 @@ module rma_ingress_fifo (
   input  logic         in_eop,
   input  logic [255:0] in_data,
 
+  // TAKEN BY THE INPUT REGISTER AT THIS EDGE
+  input  logic         arriving_valid,
+  input  logic         arriving_sop,
+  input  logic [7:0]   arriving_set,
+
   // HEAD
   output logic         head_valid,
   output logic         head_sop,
@@ -17,10 +22,16 @@ module rma_ingress_fifo (
   output logic [255:0] head_data,
   input  logic         pop,
 
+  // HEAD AFTER THIS EDGE
+  output logic         next_head_valid,
+  output logic         next_head_sop,
+  output logic [7:0]   next_head_set,
+
   output logic         header_waiting
 );
 
   localparam int DEPTH = 8;
+  localparam int SET_LSB = 72;     // region[7:0] of the request header
 
   logic [DEPTH-1:0] entry_valid;
   logic [DEPTH-1:0] entry_sop;
@@ -31,8 +42,9 @@ module rma_ingress_fifo (
   logic             empty;
   logic             push;
   logic             pop_entry;
-
-  assign empty = ~|entry_valid;
+  logic [DEPTH-1:0] entry_valid_next;
+  logic             empty_next;
+  logic [7:0]       entry_set [DEPTH];
 
   // HEAD SELECT
   assign head_valid = empty ? in_valid : 1'b1;
@@ -45,19 +57,31 @@ module rma_ingress_fifo (
   assign pop_entry = pop & ~empty;
 
   // POINTERS
+  always_comb begin
+    entry_valid_next = entry_valid;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (push && write_index == 3'(entry)) begin
+        entry_valid_next[entry] = 1'b1;
+      end else if (pop_entry && read_index == 3'(entry)) begin
+        entry_valid_next[entry] = 1'b0;
+      end
+    end
+  end
+
+  assign empty_next = ~|entry_valid_next;
+
+  // The bypass select is a register of next cycle's emptiness, so that the eight valid
+  // bits stay off the header path to the macro address (routed timing, Review of the
+  // changes after placement, A1).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
+      empty       <= 1'b1;
       write_index <= '0;
       read_index  <= '0;
     end else begin
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        if (push && write_index == 3'(entry)) begin
-          entry_valid[entry] <= 1'b1;
-        end else if (pop_entry && read_index == 3'(entry)) begin
-          entry_valid[entry] <= 1'b0;
-        end
-      end
+      entry_valid <= entry_valid_next;
+      empty       <= empty_next;
       if (push) begin
         write_index <= write_index + 3'd1;
       end
@@ -97,6 +121,40 @@ module rma_ingress_fifo (
     assign entry_sop[entry]  = sop;
     assign entry_eop[entry]  = eop;
     assign entry_data[entry] = data;
+    assign entry_set[entry]  = data[SET_LSB +: 8];
+  end
+
+  // HEAD AFTER THIS EDGE
+  // Both candidates for the next read index are looked up, and the late pop selects.
+  // An entry loaded at this edge is taken from the input register.
+  logic [2:0] read_index_step;
+  logic       stay_sop;
+  logic       step_sop;
+  logic [7:0] stay_set;
+  logic [7:0] step_set;
+  logic       stay_loaded;
+  logic       step_loaded;
+  logic       stored_sop;
+  logic [7:0] stored_set;
+
+  assign read_index_step = read_index + 3'd1;
+  assign stay_loaded     = in_valid & (write_index == read_index);
+  assign step_loaded     = in_valid & (write_index == read_index_step);
+  assign stay_sop        = stay_loaded ? in_sop : entry_sop[read_index];
+  assign step_sop        = step_loaded ? in_sop : entry_sop[read_index_step];
+  assign stay_set        = stay_loaded ? in_data[SET_LSB +: 8] : entry_set[read_index];
+  assign step_set        = step_loaded ? in_data[SET_LSB +: 8] : entry_set[read_index_step];
+  assign stored_sop      = pop_entry ? step_sop : stay_sop;
+  assign stored_set      = pop_entry ? step_set : stay_set;
+
+  assign next_head_valid = empty_next ? arriving_valid : 1'b1;
+  assign next_head_sop   = empty_next ? arriving_sop : stored_sop;
+  assign next_head_set   = empty_next ? arriving_set : stored_set;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (empty == ~|entry_valid);
+    end
   end
 
   // Any queued flit, payload included, means the headers behind it already run late.

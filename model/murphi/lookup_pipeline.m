@@ -97,6 +97,7 @@ var
   op_wait: 0..FORCE_LIMIT;
   since_event: 0..ACK_SAMPLE_DELAY-1;
   forced_taken: boolean;       -- the one delay until the FIFO has been empty is used
+  empty_last: boolean;         -- FIFO empty in the cycle before, kept only while the delay is used
   event_kind: event_kind_t;
   event_slot: way_t;
 
@@ -179,6 +180,30 @@ begin
     isundefined(cache[way].region)
     | (!isundefined(output_region[way]) & output_region[way] = cache[way].region)
   end;
+end;
+
+-- payload flits of the packet last read that are still to leave the ingress, those
+-- at the FIFO head and those the link still owes
+function flits_owed(): 0..INGRESS_DEPTH+PAYLOAD_MAX;
+var
+  count: 0..INGRESS_DEPTH+PAYLOAD_MAX;
+  ahead: boolean;
+begin
+  count := 0;
+  ahead := true;
+  for i: ingress_index_t do
+    if ahead & i < ingress_count then
+      if ingress[i].header then
+        ahead := false;
+      else
+        count := count + 1;
+      end;
+    end;
+  end;
+  if ahead then
+    count := count + payload_owed;
+  end;
+  return count;
 end;
 
 function block_empty(): boolean;
@@ -275,6 +300,7 @@ begin
   undefine op_wait;
   undefine since_event;
   forced_taken := false;
+  undefine empty_last;
   undefine event_kind;
   undefine event_slot;
   end_watch();
@@ -383,11 +409,13 @@ ruleset link: link_choice_t; backpressure: backpressure_t; pass: boolean do
     fifo_empty := ingress_empty();
 
     -- The write cycle of a fill started idle can meet a header that reaches the
-    -- lookup a cycle later, so that start also needs the delay unused or an
-    -- empty FIFO. A revocation started idle delays nothing.
+    -- lookup a cycle later, so that start also needs the delay unused or the FIFO
+    -- empty in the cycle before. With two payload flits owed no header can come
+    -- next cycle, so the fill goes. A revocation started idle delays nothing.
     idle_start := !header_need & !decode_stalled;
     operation_start := !isundefined(op_kind) & op_phase = WAITING
-                       & ((idle_start & (op_kind = REVOKE | fifo_empty | !forced_taken))
+                       & ((idle_start & (op_kind = REVOKE | !forced_taken | flits_owed() >= 2
+                                         | (!isundefined(empty_last) & empty_last)))
                           | (decode_stalled & !forced_taken)
                           | (op_wait = FORCE_LIMIT & !forced_taken));
 
@@ -645,6 +673,11 @@ ruleset link: link_choice_t; backpressure: backpressure_t; pass: boolean do
 
     -- one delay until the FIFO has been empty
     forced_taken := delay_seen | (forced_taken & !fifo_empty);
+    if forced_taken then
+      empty_last := fifo_empty;
+    else
+      undefine empty_last;
+    end;
 
     -- LATENCY OF THE WATCHED HEADER
     if exempt_stall then
