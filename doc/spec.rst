@@ -534,8 +534,8 @@ Power
      - share of the layer's tracks
    * - M5, core
      - 0.12, 0.072
-     - 2.7
-     - about 18%
+     - 8.1
+     - about 6%
    * - M5, over macros
      - 0.12, 0.072
      - 5.4
@@ -584,7 +584,41 @@ The IR limit is 3% per rail at 1.25 times the larger of the sustained write stre
 
 The fakeram Liberty carries a placeholder clock-pin energy of 1.345 pJ an edge, about 3 mW a macro at 1.125 GHz, which would count on top of these figures. Sign-off therefore reads a run-time copy of each macro's Liberty without its power groups and adds the figures above.
 
-With 9 bumps a rail the budget is tight. The first grid, with M8 and M9 straps only under the bump rows and columns and M5 straps at 5.4 um, read 12.4% on VDD and 16.3% on VSS in the project's own IR check on the placed design, because M5 carried the current about 25 um to the nearest M8 strap. Full M8 and M9 meshes and M5 at 2.7 um brought the same estimate to 2.0% and 2.3%, with most of what is left spread in M8 and M9 from the nine bumps. Those figures rest on an estimated activity and are estimates. The sign-off figures come from the workload run on the final netlist.
+With 9 bumps a rail the budget is tight. The first grid, with M8 and M9 straps only under the bump rows and columns and M5 straps at 5.4 um, read 12.4% on VDD and 16.3% on VSS in the project's own IR check on the placed design, because M5 carried the current about 25 um to the nearest M8 strap. Full M8 and M9 meshes fixed that. Those figures rested on an estimated activity (every input toggling half the cycles, 188.9 mW), almost four times the 50.4 mW that sign-off measures in the write stream, and the 2.7 um M5 pitch chosen on them put a via stack from M2 to M5 at every crossing of an M5 strap with a rail, about 42,600 in all, which closed M3 and M4 tracks in every row.
+
+We derive the M5 pitch from the measured case instead. On R2's placement, with the logic scaled to the measured write stream (27.6 mW) and every macro at its figure (22.8 mW), the own check at 1.25 times that power reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 18 30
+
+   * - M5 pitch (um)
+     - M2 to M5 stacks
+     - VDD drop
+     - VSS drop
+     - worst point
+   * - 2.7
+     - 42,596
+     - 1.02%
+     - 1.06%
+     - tag macro feed
+   * - 5.4
+     - 21,298
+     - 1.03%
+     - 1.06%
+     - tag macro feed
+   * - 8.1
+     - 14,145
+     - 1.32%
+     - 1.53%
+     - cells between the descriptor macros
+   * - 10.8
+     - 10,729
+     - 1.95%
+     - 1.87%
+     - cells between the descriptor macros
+
+Up to 5.4 um the drop is set by M5 to M9 and by the macros' own feed. From 8.1 um the M1 and M2 rails take half of it, worst in the 20 um channels of the macro group, where the rails are cut at the macro halos and fed from one side. We take 8.1 um, which keeps the drop at 1.25 times the write stream to about half the 3% limit and cuts the stacks to a third of R2's. The other half is the margin for the parallel MBIST case, for the activity's spread over the die, which the scaled figures do not follow, and for the chip's own drop ahead of the bumps. The own check on the final layout takes the measured activity of both cases.
 
 Sizes and margins
 -----------------

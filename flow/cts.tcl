@@ -360,6 +360,44 @@ foreach pin $macro_clock_pins {
   puts [format "%s clock on %s, %.1f um away" [[$pin getInst] getName] [$nearest getName] $best]
 }
 
+# APB CLOCK BALANCE
+# In scan shift the tester drives clk and apb_pclk from one scan clock, so
+# the handshake synchronizers and the chains' lockup latches see the
+# difference of the two insertion delays as skew. R2 had apb_pclk 151 ps
+# ahead of clk at the slow corner and missed hold by 146.6 ps at the
+# synchronizers and by 40.7 ps at scan_out. Delay buffers at the root of
+# apb_pclk bring its mean arrival to clk's, one at a time.
+set apb_net [[$block findBTerm apb_pclk] getNet]
+lassign [center_of [[lindex [[$block findBTerm apb_pclk] getBPins] 0] getBBox]] apb_x apb_y
+set apb_delays 0
+for {set round 0} {$round < 16} {incr round} {
+  estimate_parasitics -placement
+  set clk_mean [sta::time_sta_ui [dict get [lindex [::clock_arrival::measure clk] 2] slow]]
+  set apb_mean [sta::time_sta_ui [dict get [lindex [::clock_arrival::measure apb_pclk] 2] slow]]
+  puts [format "clk registers at %.1f, apb_pclk registers at %.1f" $clk_mean $apb_mean]
+  if {$clk_mean - $apb_mean < $delay_step / 2} {
+    break
+  }
+  set loads {}
+  foreach iterm [$apb_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set delay [add_buffer $delay_master clk_apb_delay_buffer_$round $apb_x [expr {$core_top - 2.0}]]
+  set link [add_clock_net apb_pclk_delay_$round]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $link
+  }
+  [$delay findITerm A] connect $apb_net
+  [$delay findITerm Y] connect $link
+  lappend trunk_buffers $delay
+  lappend trunk_nets $link
+  incr apb_delays
+}
+puts "delay buffers at the root of apb_pclk: $apb_delays"
+
 # The trunk, its branches and their delays stay as they are built
 global_connect
 detailed_placement

@@ -45,11 +45,23 @@ foreach net [$block getNets] {
 }
 
 # REPAIRS
-# Slew and load at the routed parasitics first, then setup, then hold at both corners
+# Slew and load at the routed parasitics first, with scan_en free as at
+# global route, then setup. Hold is repaired in each mode's own constraints
+# at both corners, since shift times clk against apb_pclk and capture holds
+# rst_n, and setup is checked again after the hold buffers.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design
+read_sdc $root/constraints/rma_flow.sdc
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+foreach mode {shift capture mbist func} {
+  read_sdc $root/constraints/rma_$mode.sdc
+  puts "hold repair in $mode"
+  report_corners
+  repair_timing -hold -hold_margin 5
+}
+read_sdc $root/constraints/rma_flow.sdc
+repair_timing -setup -repair_tns 100
 
 # Only new and resized cells move when the placement is legalized
 foreach inst [$block getInsts] {

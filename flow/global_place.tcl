@@ -18,8 +18,13 @@ buffer_ports
 repair_design -pre_placement
 
 # GLOBAL PLACEMENT
+# The placer reserves two sites a side, one more than the legalizer keeps,
+# so that legalization moves few cells. Routability-driven placement spreads
+# the outstanding-request table: its comparator and response read
+# multiplexer need about twice the M3 and M5 wire of other logic of the same
+# area, and R2 left half of its 6,749 router markers there (x 340 to 420 um).
 set density 0.55
-global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density $density -pad_left 2 -pad_right 2
 
 estimate_parasitics -placement
 report_design_area

@@ -14,15 +14,19 @@ read_sdc $root/constraints/rma_flow.sdc
 # still go to M6 where there is room, which the report below shows.
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
-# The lower layers keep more of their tracks back, since pin access crowds
-# them: the first detailed route, with a quarter kept back on M2 to M5, had
-# M2 at 48% and M3 at 42% while M5 and M7 stood at 13% and 3%, and its
-# first pass had not ended after 45 minutes. Over the macros M6 is the only
+# The lower layers keep more of their tracks back, since pin access and the
+# grid's via stacks crowd them. R2's global route, with half of M2 and 40%
+# of M3 kept back, showed no overflow at 55% and 50% use, yet two thirds of
+# the detailed router's markers were on M2 and M3 in the dense logic. Keeping
+# back 65% of M2, 55% of M3 and 40% of M4 on R2's placement still routes
+# without overflow and moves the long nets to M5 to M7 (M5 from 19% to 32%,
+# M7 from 6% to 11%), which have room. Over the macros M6 is the only
 # horizontal layer left, and the grid's sparse M6 and M7 straps are counted
 # as blockages anyway, so a tenth is kept back there.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.40
-set_global_routing_layer_adjustment M4-M5 0.25
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.55
+set_global_routing_layer_adjustment M4 0.40
+set_global_routing_layer_adjustment M5 0.30
 set_global_routing_layer_adjustment M6-M7 0.10
 
 # GLOBAL ROUTE
@@ -43,15 +47,17 @@ report_corners
 # REPAIR ON GLOBAL ROUTES
 # Slew and load with scan_en free: held at 0 by the functional case
 # analysis, its nets were left alone and reached 1.9 ns at the scan flops'
-# SE pins. Then setup and hold on the routes' parasitics. The design is
-# routed again from scratch afterwards: within an incremental route the
-# timing repair stopped on a corrupt edge count (GRT-0229, usage 65535).
+# SE pins. Then setup on the routes' parasitics. Hold waits for the ECO
+# stage and the extracted wires: here every hold buffer reroutes its nets
+# globally, and with the padded rows the repair of 2,179 endpoints had not
+# finished one pass after 35 minutes (run E3). The design is routed again
+# from scratch afterwards: within an incremental route the timing repair
+# stopped on a corrupt edge count (GRT-0229, usage 65535).
 puts "slew violations before the repair: [sta::max_slew_violation_count]"
 unset_case_analysis [get_ports scan_en]
 repair_design
 read_sdc $root/constraints/rma_flow.sdc
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 global_connect

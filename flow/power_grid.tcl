@@ -36,10 +36,13 @@ proc first_strap {origin} {
 # M5 to M9 alternate direction and each pair of layers meets at strap
 # crossings only. No via stack runs from M5 to M8 through M6, so M6 keeps
 # its tracks between its own sparse straps for the buses over the macros.
+# Every M5 strap takes a via stack down to each M2 rail it crosses, which
+# closes M3 and M4 tracks, so the M5 pitch is the widest that keeps the rail
+# drop small; the derivation is in the specification's power section.
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with GROUND
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 8.1 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset [first_strap $core_y]

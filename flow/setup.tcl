@@ -45,6 +45,11 @@ proc prepare_design {} {
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
   set_routing_layers -signal $signal_layers -clock $clock_layers
+
+  # A free site on each side of every cell leaves the router a way from the
+  # M1 pins to M2. Without it, R2 ended its second detailed-route pass with
+  # 1,296 end-of-line and 347 spacing markers on M2 between abutting cells.
+  set_placement_padding -global -left 1 -right 1
 }
 
 proc load_stage {name} {
