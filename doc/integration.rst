@@ -138,6 +138,40 @@ Test access
 - The TAP has a 4-bit instruction register, IDCODE 0x1524_D001 and BYPASS 0xF. ``tap_tdo`` is always driven, so a chip that chains TAPs adds the output enable.
 - Memory BIST tests all ten macros in parallel in under 15,000 ``clk`` cycles (13.3 us). The procedure is to stop traffic, select MBIST_CTRL and update it with bit 0 set, poll it until done, read MBIST_STATUS, and then assert ``rst_n`` before traffic resumes. The registers are in the interface specification, section TAP.
 
+Production test procedure
+-------------------------
+
+Scan reaches every ``clk`` and ``apb_pclk`` register, but in ``test_mode`` the ``rst_n`` synchronizer passes the pin straight through and the MBIST lock no longer holds the functional logic in reset. The synchronizer's two stages are on no chain either, because they are cleared asynchronously. A stuck-at-1 fault on its last stage therefore passes every scan pattern and MBIST, and in function ``rst_n`` would then never clear the cache valid bits. The production test runs in this order, and its last two steps, which have ``test_mode`` at 0, cover this path:
+
+#. Scan shift and capture, with the reset paths tested by captures at the shift rate.
+#. MBIST as under Test access, with one STATUS read over APB while the run is in progress. core_in_reset must read 1, which shows the lock leg of the core reset.
+#. The functional reset step below. Its ``rst_n`` also serves as the reset that must follow the MBIST run.
+
+The functional reset step runs with ``test_mode`` and ``scan_en`` at 0, ``clk`` and ``apb_pclk`` at their functional periods and ``apb_presetn`` high. A read takes two ``apb_pclk`` cycles with no wait state, so the read inside the reset fits in its minimum length of 32 ``clk`` cycles (28.4 ns). A tester that cannot place the read in that window may hold ``rst_n`` low for longer, since 32 cycles is a minimum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - action
+     - expected
+   * - read STATUS
+     - bit 2 (core_in_reset) is 0
+   * - drive ``rst_n`` low for 32 ``clk`` cycles
+     -
+   * - read STATUS, starting 15 ns (3 ``apb_pclk`` cycles) or more after ``rst_n`` falls and completing before it rises
+     - bit 2 is 1
+   * - read STATUS, starting 15 ns or more after ``rst_n`` rises
+     - bit 2 is 0
+
+The testbench's resets run performs this step four times from the pins, at random phases between ``clk`` and ``apb_pclk``, and also checks that a region cached before the step misses after it. It fails on the fault in tests/cases/reset_sync_stuck_high.patch.
+
+These faults on the reset path stay untestable, by scan and by this procedure alike:
+
+- The first synchronizer stage stuck at 1, or the asynchronous clear of either stage stuck inactive. With ``clk`` running, each only moves the start or the end of the internal reset by one ``clk`` edge, which a STATUS read cannot resolve.
+- The select of the synchronizer's output mux stuck at 1 in function. ``rst_n`` then reaches the logic without synchronization, and only the timing of the release changes.
+- A reset with ``clk`` stopped. The tester runs ``clk`` through every reset, so the asynchronous clear alone is never seen.
+
 Not yet signed off
 ------------------
 

@@ -588,7 +588,7 @@ While memory credits, table entries, payload buffer space and NACK FIFO space ar
 
 The link's 200 Gb/s is 0.69 flits a cycle, so it sends at most 45 flits in any 64 consecutive cycles. At that rate, and with no stall, the FIFO and its input register (at most 8 flits, one a link credit) become empty within every 64 cycles, so no operation waits more than 64 cycles. A link that sends back-to-back packets with at most one payload flit each at one flit a cycle, after a delay has left a flit in the FIFO, holds fills back for as long as it does so.
 
-In a stream of 8-flit WRITE packets at one flit a cycle, 7 cycles of every 9 have two or more payload flits owed. A fill at the queue head then waits at most 2 cycles and a revocation at most 1, and neither delays a header. A fill that finds the queue empty, with no header arriving meanwhile, is seen by every header that reaches the west pins 16 cycles or more after its last beat.
+In a stream of 8-flit WRITE packets at one flit a cycle, 7 cycles of every 9 have two or more payload flits owed. A fill at the queue head then waits at most 2 cycles and a revocation at most 1. A revocation delays no header. A fill that finds the delay unused may start in an idle cycle with fewer than two flits owed, under the rule above, and then delays the next header by one cycle, so a hit in the stream leaves after at most 8 cycles; later fills find the delay used and wait for a cycle with two flits owed. A fill that finds the queue empty, with no header arriving meanwhile, is seen by every header that reaches the west pins 16 cycles or more after its last beat.
 
 Revocation acknowledge in a write stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -181,3 +181,13 @@ scheme = "other"
 from = ["u_config.u_apb_regs.*"]
 to = ["scan_out"]
 reason = "Scan path only. The stitching puts the apb_pclk flops of each slab at the end of its chain, so some chains end on an apb_pclk flop that drives scan_out. scan_out is strobed by the tester only in scan shift, where every clock runs at the one 10 ns shift period. In the other modes its value is not used, so the timing against clk does not matter."
+
+# FAULTS
+# Each patch must fail the bench that passes without it
+[[fault]]
+patch = "tests/cases/reset_sync_stuck_high.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fill_start_owed_off.patch"
+fails = "bench"

@@ -260,6 +260,30 @@ module rma_tb;
     end
   end
 
+  // WRITE STREAM
+  // 8-flit WRITE packets back to back, each to the next live region in turn. The link queue is kept
+  // short, so a region taken off the live list gets no more headers after the two already queued.
+  bit          stream_on = 1'b0;
+  region_entry stream_live [$];
+  rma_request  stream_requests [$];
+  rma_request  stream_last [bit [23:0]];   // latest header queued for each region
+  int          stream_writes [bit [23:0]];  // headers queued since the region joined
+  int unsigned stream_count = 0;
+
+  always @(posedge clk) begin
+    while (stream_on && stream_live.size() > 0 && env.link.queue.size() < 2) begin
+      region_entry entry;
+      link_item    item;
+      entry = stream_live[stream_count % stream_live.size()];
+      item  = make_item(OPCODE_WRITE, entry.key(), entry.base + 64'(256 * (stream_count % 60000)), 16'd256, -1, 0);
+      stream_count++;
+      env.link.push(item);
+      stream_requests.push_back(item.request);
+      stream_last[entry.region] = item.request;
+      stream_writes[entry.region]++;
+    end
+  end
+
   // STIMULUS HELPERS
   function automatic link_item make_item(bit [7:0] opcode, bit [31:0] key, bit [63:0] address,
                                          bit [15:0] length, int payload_flits, int gap_percent);
@@ -1301,6 +1325,239 @@ module rma_tb;
       end
       wait_quiet(10000);
     end
+
+    stream_operations();
+  endtask
+
+  // FILLS AND REVOCATIONS DURING A WRITE STREAM AT ONE FLIT A CYCLE
+  // Each round queues 0 to 2 fills of new regions and then one revocation: of a live region whose
+  // last writes are still in flight, of a region that is not cached, or one that is refused. The
+  // stream goes on throughout. A filled region joins the stream 40 cycles after its descriptor beat,
+  // which covers the 16 cycles in which an idle fill becomes visible, its wait of at most 2 cycles
+  // at the queue head and two operations ahead of it, so every later write to it must hit.
+  function automatic rma_op find_fill(bit [31:0] key);
+    for (int i = env.scoreboard.model.history.size() - 1; i >= 0; i--) begin
+      if (env.scoreboard.model.history[i].is_fill && env.scoreboard.model.history[i].key == key)
+        return env.scoreboard.model.history[i];
+    end
+    return null;
+  endfunction
+
+  // Fills that arrived in the 50 cycles before the revocation. The queue holds at most four fills
+  // and the bound allows each 6 cycles, so an earlier one has left and this is an upper bound.
+  function automatic int fills_ahead(longint arrival);
+    int count;
+    count = 0;
+    for (int i = env.scoreboard.model.history.size() - 1; i >= 0; i--) begin
+      rma_op op;
+      op = env.scoreboard.model.history[i];
+      if (op.arrival < arrival - 50)
+        break;
+      if (op.is_fill && op.arrival < arrival)
+        count++;
+    end
+    return count;
+  endfunction
+
+  // Each filled region joins the stream once its fill must be visible
+  task automatic join_stream_after_fill(region_entry filled [$]);
+    rma_op op;
+    while (env.north.fills.size() > 0 || !env.north.idle())
+      @(posedge clk);
+    foreach (filled[i]) begin
+      op = find_fill(filled[i].key());
+      if (op == null) begin
+        fail($sformatf("bench: fill of region %06h never arrived", filled[i].region));
+        continue;
+      end
+      op.settled = op.arrival + 40;
+      begin
+        automatic region_entry entry = filled[i];
+        automatic longint      due   = op.arrival + 40;
+        fork
+          begin
+            while (cycle < due)
+              @(posedge clk);
+            stream_writes[entry.region] = 0;
+            stream_live.push_back(entry);
+          end
+        join_none
+      end
+    end
+  endtask
+
+  task automatic stream_operations();
+    region_entry joined [$];
+    region_entry filled [$];
+    region_entry target;
+    rma_op       revoked [$];
+    int          ahead [$];
+    int          next_set;
+    int          in_start;
+    int          out_start;
+    longint      start_cycle;
+    longint      waited;
+    real         rate_in;
+    real         rate_out;
+    int          worst_slack;
+    int          held;
+    watchdog_cycles = int'(cycle - case_start) + 30000;
+    env.memory.latency_min = 8;
+    env.memory.latency_max = 40;
+    env.memory.in_order    = 1'b0;
+    stream_live.delete();
+    stream_requests.delete();
+    for (int i = 0; i < 4; i++)
+      stream_live.push_back(new_region(208 + i, 4'b1111, {$urandom, $urandom}, 40'h100_0000, 8'(random_range(0, 200))));
+    install(stream_live);
+    next_set = 212;
+
+    stream_count = 0;
+    stream_on    = 1'b1;
+    while (stream_count < 30)
+      @(posedge clk);
+    start_cycle = cycle;
+    in_start    = env.link.flits_sent;
+    out_start   = env.memory.flits_received;
+
+    for (int round = 0; round < 9; round++) begin
+      int    action;
+      rma_op op;
+      action = round % 3;
+      filled.delete();
+
+      // A live region with writes in flight leaves the stream before its revocation
+      if (action == 0) begin
+        target = stream_live[random_range(0, stream_live.size() - 1)];
+        foreach (stream_live[i]) begin
+          if (stream_live[i] == target) begin
+            stream_live.delete(i);
+            break;
+          end
+        end
+      end else if (action == 1) begin
+        target = new_region(228 + round % 4, 4'b1111, {$urandom, $urandom}, 40'h1_0000, 8'(random_range(0, 200)));
+      end else begin
+        target = stream_live[random_range(0, stream_live.size() - 1)];
+      end
+
+      for (int i = 0; i < (round + round / 3) % 3; i++) begin
+        filled.push_back(new_region(next_set, 4'b1111, {$urandom, $urandom}, 40'h100_0000, 8'(random_range(0, 200))));
+        env.north.push_fill(filled[$].region);
+        next_set = (next_set == 227) ? 212 : next_set + 1;
+      end
+      if (round % 2 == 1) begin
+        while (env.north.fills.size() > 0 || !env.north.idle())
+          @(posedge clk);
+      end
+      if (action == 0 && stream_last.exists(target.region)) begin
+        while (stream_last[target.region].sent_cycle == 0)
+          @(posedge clk);
+        wait_cycles(random_range(1, 3));
+      end
+
+      // The revocation, and its acknowledge while the stream goes on
+      env.north.revoke(target.region, (action == 2) ? target.owner ^ 12'h001 : target.owner, action != 2);
+      while (env.north.revokes.size() > 0)
+        @(posedge clk);
+      for (int i = env.scoreboard.model.history.size() - 1; i >= 0; i--) begin
+        if (!env.scoreboard.model.history[i].is_fill) begin
+          op = env.scoreboard.model.history[i];
+          break;
+        end
+      end
+      revoked.push_back(op);
+      ahead.push_back(fills_ahead(op.arrival));
+      join_stream_after_fill(filled);
+      joined = {joined, filled};
+      waited = 0;
+      while (op.ack_cycle < 0 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (op.ack_cycle < 0)
+        fail($sformatf("revocation of key %08h not acknowledged within 2000 cycles of a write stream", op.key));
+
+      // The revoked region comes back with its next generation
+      if (action == 0) begin
+        filled.delete();
+        filled.push_back(target);
+        env.north.push_fill(target.region);
+        join_stream_after_fill(filled);
+        joined.push_back(target);
+      end
+      wait_cycles(random_range(40, 120));
+    end
+    wait_cycles(200);
+
+    // THROUGHPUT OVER THE ROUNDS
+    rate_in  = real'(env.link.flits_sent - in_start) / real'(cycle - start_cycle);
+    rate_out = real'(env.memory.flits_received - out_start) / real'(cycle - start_cycle);
+    stream_on = 1'b0;
+    note($sformatf("write stream with fills and revocations, %0d cycles: %0.4f flits a cycle in, %0.4f out",
+                   cycle - start_cycle, rate_in, rate_out));
+    if (rate_in < 0.99 || rate_out < 0.99)
+      fail($sformatf("write stream with fills and revocations moves %0.4f flits a cycle in and %0.4f out, the specification needs one",
+                     rate_in, rate_out));
+    wait_quiet(10000);
+
+    // Every write forwarded, so every fill was in place when its region joined. The FIFO never empties
+    // in the stream, so the headers may be held back once, by one cycle in all.
+    held = 0;
+    foreach (stream_requests[i]) begin
+      if (stream_requests[i].outcome != OUTCOME_FORWARD) begin
+        fail($sformatf("%s in the write stream was not forwarded", stream_requests[i].describe()));
+        break;
+      end
+      if (stream_requests[i].observed_cycle - stream_requests[i].sent_cycle > 8) begin
+        fail($sformatf("%s in the write stream took %0d cycles, so its header was held back more than once",
+                       stream_requests[i].describe(), stream_requests[i].observed_cycle - stream_requests[i].sent_cycle));
+        break;
+      end
+      if (stream_requests[i].observed_cycle - stream_requests[i].sent_cycle == 8)
+        held++;
+    end
+    note($sformatf("%0d of %0d writes in the stream 8 cycles from the west to the east pins, the rest 7", held,
+                   stream_requests.size()));
+    foreach (joined[i]) begin
+      if (stream_writes[joined[i].region] == 0)
+        fail($sformatf("bench: filled region %06h got no write in the stream", joined[i].region));
+    end
+
+    // ACKNOWLEDGE BOUND
+    // DONE or RETIRED by max(T + 10 + 6k, M + 6), REFUSED by T + 8 + 6k, where T is the revocation's
+    // cycle, k the fills ahead of it and M the last response eop of a request whose header came by T + 2 + 6k.
+    worst_slack = 1 << 30;
+    foreach (revoked[i]) begin
+      longint arrival;
+      longint last_response;
+      longint bound;
+      arrival = revoked[i].arrival;
+      if (revoked[i].ack_cycle < 0)
+        continue;
+      if (revoked[i].ack_status == ACK_REFUSED) begin
+        bound = arrival + 8 + 6 * ahead[i];
+      end else begin
+        last_response = arrival;
+        foreach (stream_requests[j]) begin
+          if (stream_requests[j].outcome == OUTCOME_FORWARD && stream_requests[j].sent_cycle <= arrival + 2 + 6 * ahead[i] &&
+              stream_requests[j].memory_done && stream_requests[j].memory_done_cycle > last_response)
+            last_response = stream_requests[j].memory_done_cycle;
+        end
+        bound = arrival + 10 + 6 * ahead[i];
+        if (last_response + 6 > bound)
+          bound = last_response + 6;
+      end
+      note($sformatf("%s, %0d fills ahead: acknowledge %0d cycles after it, bound %0d", revoked[i].describe(),
+                     ahead[i], revoked[i].ack_cycle - arrival, bound - arrival));
+      if (revoked[i].ack_cycle > bound)
+        fail($sformatf("acknowledge of %s with %0d fills ahead came %0d cycles after it, the bound is %0d",
+                       revoked[i].describe(), ahead[i], revoked[i].ack_cycle - arrival, bound - arrival));
+      if (int'(bound - revoked[i].ack_cycle) < worst_slack)
+        worst_slack = int'(bound - revoked[i].ack_cycle);
+    end
+    note($sformatf("%0d revocations in the stream, smallest margin to the acknowledge bound %0d cycles",
+                   revoked.size(), worst_slack));
   endtask
 
   // LATENCY TRACES OF THE LOOKUP PIPELINE MODEL
@@ -1809,6 +2066,72 @@ module rma_tb;
     env.link.push(make_item(OPCODE_READ, stranger_key(), {$urandom, $urandom}, 16'd16, -1, 0));
   endtask
 
+  // FUNCTIONAL RESET STEP OF THE PRODUCTION TEST
+  // In test_mode the rst_n synchronizer is bypassed and its stages are on no chain, so this step is
+  // what covers them: test_mode 0, rst_n low for its minimum length, STATUS read inside and after it.
+  // A region cached before the step must miss after it, because the reset clears every valid bit.
+  task automatic functional_reset_step(region_entry cached);
+    bit [31:0] status;
+    realtime   asserted;
+    realtime   released;
+    realtime   sampled;
+    int        forwarded_before;
+    int        misses_before;
+    if (test_mode !== 1'b0 || scan_en !== 1'b0)
+      fail("bench: functional reset step with test_mode or scan_en high");
+
+    // Cached and hitting before the step
+    install('{cached});
+    forwarded_before = env.scoreboard.count[COUNT_FORWARDED];
+    env.link.push(make_item(OPCODE_READ, cached.key(), cached.base, 16'd32, -1, 0));
+    wait_quiet(5000);
+    if (env.scoreboard.count[COUNT_FORWARDED] != forwarded_before + 1)
+      fail("bench: the region is not cached before the functional reset step");
+    read_status(status);
+    if (status[2] !== 1'b0)
+      fail($sformatf("STATUS reads %08h before rst_n, core_in_reset must be 0", status));
+
+    // rst_n low for 32 clk edges, read 3 pclk cycles after it falls and 3 after it rises
+    wait_cycles(random_range(0, 7));
+    #(real'(random_range(0, 4999)) / 1000.0);
+    env.scoreboard.notice_mode = NOTICE_EITHER;
+    fork
+      core_reset(RESET_CORE_CYCLES);
+      begin
+        @(negedge rst_n);
+        asserted = $realtime;
+        #15.0;
+        read_status(status);
+        sampled = u_apb.setup_edge;
+        if (status[2] !== 1'b1)
+          fail($sformatf("STATUS reads %08h %0.1f ns into an rst_n of %0d cycles, core_in_reset must be 1",
+                         status, sampled - asserted, RESET_CORE_CYCLES));
+      end
+      begin
+        @(posedge rst_n);
+        released = $realtime;
+      end
+    join
+    // The whole read, setup phase to completion, lies inside the low phase
+    if (sampled - 2.5 < asserted + 15.0 || sampled + 5.0 > released)
+      fail($sformatf("bench: STATUS read %0.1f to %0.1f ns after rst_n fell, outside its %0.1f ns low phase",
+                     sampled - 2.5 - asserted, sampled + 5.0 - asserted, released - asserted));
+    #15.0;
+    read_status(status);
+    if (status[2] !== 1'b0)
+      fail($sformatf("STATUS reads %08h %0.1f ns after rst_n rose, core_in_reset must be 0", status,
+                     u_apb.setup_edge - released));
+
+    settle_config(1'b0);
+
+    // The first request after the step misses
+    misses_before = env.scoreboard.count[COUNT_NACK_MISS];
+    env.link.push(make_item(OPCODE_READ, cached.key(), cached.base + 64'h20, 16'd32, -1, 0));
+    wait_quiet(5000);
+    if (env.scoreboard.count[COUNT_NACK_MISS] != misses_before + 1)
+      fail("a region cached before the functional reset step does not miss after it");
+  endtask
+
   // EACH RESET ALONE IN MID-TRAFFIC, WITH AN ACCESS IN THE FIRST CYCLE AFTER IT
   task automatic test_resets();
     bit [31:0]  value;
@@ -1818,6 +2141,9 @@ module rma_tb;
     watchdog_cycles = 80000;
     for (int i = 0; i < 8; i++)
       pool.push_back(random_region(-1));
+    install(pool);
+    for (int round = 0; round < 4; round++)
+      functional_reset_step(pool[round]);
     install(pool);
     background_percent        = 50;
     background_bad_percent    = 10;

@@ -13,6 +13,13 @@ module rma_tb_apb (
   timeunit 1ns;
   timeprecision 1ps;
 
+  realtime setup_edge = 0.0;   // rising edge that ended the latest setup phase
+
+  always @(posedge pclk) begin
+    if (psel && !penable)
+      setup_edge = $realtime;
+  end
+
   initial begin
     psel    = 1'b0;
     penable = 1'b0;
