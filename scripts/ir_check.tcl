@@ -28,9 +28,10 @@ foreach table $::env(RMA_POWER_TABLES) {
 if {[llength [lsort -unique [lmap case $cases { lindex $case 2 }]]] != 1} {
   error "the power tables were computed at different supplies"
 }
-set worst [lindex [lsort -real -decreasing -index 1 $cases] 0]
-lassign $worst workload total volts source powers
+set cases [lsort -real -decreasing -index 1 $cases]
+set volts [lindex $cases 0 2]
 set limit_mv [expr {$limit_pct / 100.0 * $volts * 1e3}]
+puts [format "larger case: %s, %.2f mW" [lindex $cases 0 0] [expr {[lindex $cases 0 1] * 1e3}]]
 
 # VIEWS
 # Only the macros' copies are read. They carry no power, so every instance
@@ -48,28 +49,12 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 
-# LOADS
-set missing 0
-dict for {name power} $powers {
-  if {[$block findInst $name] eq "NULL"} {
-    incr missing
-    continue
-  }
-  set_pdnsim_inst_power -inst $name -power [expr {$scale * $power}]
-}
-if {$missing} {
-  error "$missing instances of the power table are not in $::env(RMA_LAYOUT)"
-}
-set_pdnsim_net_voltage -net VDD -voltage $volts
-set_pdnsim_net_voltage -net VSS -voltage 0.0
-
 # SOURCES
 # Bump feed points on the M9 straps, each a square of the strap's width
 set stream [open $::env(RMA_SOURCES)]
 set text [read $stream]
 close $stream
 set strap_width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M9] getWidth]]
-set failures 0
 foreach net {VDD VSS} {
   set points {}
   set pattern [format {sources\.%s\s*=\s*\[([^=]*)\]} $net]
@@ -101,46 +86,81 @@ foreach net {VDD VSS} {
       error "$net feed point ($x, $y) lies on no M9 wire of $net"
     }
   }
-  set vsrc $::env(RMA_IR_WORK)/$net.vsrc
-  set stream [open $vsrc w]
-  set net_volts [expr {$net eq "VDD" ? $volts : 0.0}]
+  set feeds($net) [expr {[llength $points] / 3}]
+  set net_volts($net) [expr {$net eq "VDD" ? $volts : 0.0}]
+  set vsrc($net) $::env(RMA_IR_WORK)/$net.vsrc
+  set stream [open $vsrc($net) w]
   foreach {match x y} $points {
-    puts $stream "$x,$y,$strap_width,$net_volts"
+    puts $stream "$x,$y,$strap_width,$net_volts($net)"
   }
   close $stream
+}
+set_pdnsim_net_voltage -net VDD -voltage $volts
+set_pdnsim_net_voltage -net VSS -voltage 0.0
 
-  # DROP
-  set voltages $::env(RMA_IR_WORK)/$net.voltage.csv
-  file delete $voltages
-  analyze_power_grid -net $net -vsrc $vsrc -voltage_file $voltages
-  set stream [open $voltages]
-  gets $stream
-  set worst_drop -1.0
-  while {[gets $stream line] >= 0} {
-    lassign [split $line ,] inst terminal layer x y voltage
-    set drop [expr {abs($voltage - $net_volts)}]
-    if {$drop > $worst_drop} {
-      set worst_drop $drop
-      set worst_place "$inst ($x, $y)"
+# DROP BY CASE
+# Every case is solved at the same scale, so the larger one is the
+# specification's case and the other is held to the same limit
+set failed_rails {}
+foreach case $cases {
+  lassign $case workload total case_volts source powers
+  set missing 0
+  dict for {name power} $powers {
+    if {[$block findInst $name] eq "NULL"} {
+      incr missing
+      continue
     }
+    set_pdnsim_inst_power -inst $name -power [expr {$scale * $power}]
   }
-  close $stream
-  if {$worst_drop < 0} {
-    error "analyze_power_grid gave no voltage for $net"
+  if {$missing} {
+    error "$missing instances of the $workload power table are not in $::env(RMA_LAYOUT)"
   }
-  set drop_mv [expr {$worst_drop * 1e3}]
-  set drop_pct [expr {100.0 * $worst_drop / $volts}]
-  set verdict [expr {$drop_mv <= $limit_mv ? "pass" : "FAIL"}]
-  if {$verdict ne "pass"} {
-    incr failures
+  if {[info exists instances] && $instances != [dict size $powers]} {
+    error "the power tables list different instances"
   }
-  puts [format "IR %s: %.2f mW (%.2f x %s, %.2f mW), feed points %d, worst drop %.2f mV = %.2f%% of %.2f V at %s, limit %.2f mV (%.1f%%): %s" \
-    $net [expr {$scale * $total * 1e3}] $scale $workload [expr {$total * 1e3}] [expr {[llength $points] / 3}] \
-    $drop_mv $drop_pct $volts $worst_place $limit_mv $limit_pct $verdict]
+  set instances [dict size $powers]
+
+  foreach net {VDD VSS} {
+    set voltages $::env(RMA_IR_WORK)/$workload.$net.voltage.csv
+    file delete $voltages
+    analyze_power_grid -net $net -vsrc $vsrc($net) -voltage_file $voltages
+    set stream [open $voltages]
+    gets $stream
+    set worst_drop -1.0
+    while {[gets $stream line] >= 0} {
+      lassign [split $line ,] inst terminal layer x y voltage
+      set drop [expr {abs($voltage - $net_volts($net))}]
+      if {$drop > $worst_drop} {
+        set worst_drop $drop
+        set worst_place "$inst ($x, $y)"
+      }
+    }
+    close $stream
+    if {$worst_drop < 0} {
+      error "analyze_power_grid gave no voltage for $net in case $workload"
+    }
+    set drop_mv [expr {$worst_drop * 1e3}]
+    set drop_pct [expr {100.0 * $worst_drop / $volts}]
+    set verdict [expr {$drop_mv <= $limit_mv ? "pass" : "FAIL"}]
+    if {$verdict ne "pass" && $net ni $failed_rails} {
+      lappend failed_rails $net
+    }
+    lappend summary [format "IR %s %s: %.2f mW (%.2f x %.2f mW), feed points %d, worst drop %.2f mV = %.2f%% of %.2f V at %s, limit %.2f mV (%.1f%%): %s" \
+      $workload $net [expr {$scale * $total * 1e3}] $scale [expr {$total * 1e3}] $feeds($net) \
+      $drop_mv $drop_pct $volts $worst_place $limit_mv $limit_pct $verdict]
+    puts [lindex $summary end]
+  }
 }
 
-if {$failures} {
-  puts "IR CHECK FAIL: $failures rails over $limit_pct% of $volts V"
+puts ""
+foreach case $cases {
+  puts [format "case %s: %.2f mW (%s)" [lindex $case 0] [expr {[lindex $case 1] * 1e3}] [lindex $case 3]]
+}
+foreach line $summary {
+  puts $line
+}
+if {[llength $failed_rails]} {
+  puts "IR CHECK FAIL: [llength $failed_rails] rails over $limit_pct% of $volts V"
   exit 1
 }
 puts "IR CHECK PASS"

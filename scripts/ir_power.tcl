@@ -44,10 +44,15 @@ if {[info exists ::env(RMA_SPEF)]} {
 }
 
 # ACTIVITY
-# Every clock toggles at its SDC period. OpenSTA passes it through each
-# clock gate at the rate of the gate's propagated enable.
-if {[info exists ::env(RMA_ACTIVITY)]} {
+# Every clock toggles at its SDC period, and OpenSTA passes it through each
+# clock gate at the rate of the gate's propagated enable. A case takes its
+# measured activity unless the estimate is asked for by name, and a missing
+# file is an error.
+if {[info exists ::env(RMA_ACTIVITY)] && $::env(RMA_ACTIVITY) ne ""} {
   set activity $::env(RMA_ACTIVITY)
+  if {![file isfile $activity]} {
+    error "no activity file $activity for case $workload"
+  }
   switch [file extension $activity] {
     .vcd {
       read_vcd -scope $::env(RMA_ACTIVITY_SCOPE) $activity
@@ -62,14 +67,32 @@ if {[info exists ::env(RMA_ACTIVITY)]} {
       error "$activity: activity must be a .vcd, .saif or .tcl file"
     }
   }
-  set source "activity of $activity"
-} else {
+
+  # A scope or a name that the layout does not match leaves the pin at the
+  # activity propagated from its inputs, so nearly every cell output must
+  # take the file's figure. Clock pins follow their clocks instead.
+  set outputs 0
+  set annotated 0
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name !~ fakeram*"] -filter "direction == output"] {
+    incr outputs
+    if {[lindex [get_property $pin activity] 2] in {vcd saif user clock}} {
+      incr annotated
+    }
+  }
+  set share [expr {$outputs ? double($annotated) / $outputs : 0.0}]
+  puts [format "activity %s: %d of %d cell outputs follow %s or their clocks (%.1f%%)" \
+    $workload $annotated $outputs $activity [expr {100.0 * $share}]]
+  if {$share < 0.95} {
+    error "$activity gives only [format %.1f [expr {100.0 * $share}]]% of the cell outputs their activity under scope $::env(RMA_ACTIVITY_SCOPE)"
+  }
+  set source "measured: $activity"
+} elseif {[info exists ::env(RMA_ACTIVITY_ESTIMATE)] && $::env(RMA_ACTIVITY_ESTIMATE)} {
   switch $workload {
     write {
       # Random payload on every input, one flit a cycle, resets held
       set_power_activity -input -activity 0.5 -duty 0.5
       set_power_activity -input_ports [get_ports {rst_n apb_presetn tap_trst_n}] -activity 0.0 -duty 1.0
-      set source "estimate: inputs at 0.5 toggles a cycle, resets held, propagated"
+      set source "ESTIMATE asked for: inputs at 0.5 toggles a cycle, resets held, propagated"
     }
     mbist {
       # Functional logic held in reset with its ports closed, so the inputs
@@ -82,12 +105,14 @@ if {[info exists ::env(RMA_ACTIVITY)]} {
       set_power_activity -input_ports [get_ports {rst_n apb_presetn tap_trst_n}] -activity 0.0 -duty 1.0
       set_power_activity -pins $gate_enables -activity 0.0 -duty 1.0
       set_power_activity -pins $macro_outputs -activity 0.5 -duty 0.5
-      set source "estimate: inputs quiet, clock gates open, macro read data at 0.5 toggles a cycle, propagated"
+      set source "ESTIMATE asked for: inputs quiet, clock gates open, macro read data at 0.5 toggles a cycle, propagated"
     }
     default {
       error "unknown case $workload"
     }
   }
+} else {
+  error "case $workload has no activity file; give one, or ask for the estimate with RMA_ACTIVITY_ESTIMATE=1"
 }
 
 # INSTANCE POWER
@@ -110,5 +135,8 @@ foreach inst [get_cells *] {
   puts $table "[[sta::sta_to_db_inst $inst] getName]\t$power"
 }
 close $table
+
+# Cells alone by group, since the macros' copies carry no power
+report_power -digits 4
 puts [format "power %s: logic %.2f mW, macros %.2f mW, total %.2f mW (%s)" \
   $workload [expr {$logic * 1e3}] [expr {$macros * 1e3}] [expr {($logic + $macros) * 1e3}] $source]
