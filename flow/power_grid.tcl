@@ -56,10 +56,70 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
+# CHANNEL STRAPS
+# Rails in a channel between two macro walls are cut at both halos, so only
+# the M5 straps inside the channel feed them, and at 8.1 um a rail can run
+# about 8 um from its only strap. A strap pair is added just inside each
+# halo, on the 2.7 um lattice of the core straps. On R2's final layout in
+# parallel MBIST at 1.25 times the measured power, the worst channel fell
+# from 3.34% to 1.42% (VDD) and from 3.36% to 1.45% (VSS) for 1,815 more M2
+# to M5 stacks, and the worst point moved to the table (2.92%, 2.85%). An M5
+# pitch of 5.4 um everywhere reads 2.33% and adds 7,153 stacks.
+set halo 2.16
+set lattice 2.7
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $edge}]
+  }
+}
+
+# Gaps between neighbouring macros
+set walls {}
+foreach west $macro_boxes {
+  lassign $west - west_low west_right west_high
+  foreach east $macro_boxes {
+    lassign $east east_left east_low - east_high
+    set low [expr {max($west_low, $east_low)}]
+    set high [expr {min($west_high, $east_high)}]
+    if {$east_left - $west_right <= 2 * $halo || $high <= $low} {
+      continue
+    }
+    set between 0
+    foreach box $macro_boxes {
+      if {[lindex $box 0] >= $west_right && [lindex $box 2] <= $east_left} {
+        set between 1
+      }
+    }
+    if {!$between} {
+      dict lappend walls [list $west_right $east_left] $low $high
+    }
+  }
+}
+
+# Only channels walled over more than half the core's height are strapped.
+# The gaps beside the payload macros are cut only below 49 um and read at
+# most 2.60% (VDD, MBIST), and straps there run the full height and would
+# add 1,089 stacks without changing the worst drop.
+set core_height [ord::dbu_to_microns [$core dy]]
+set pair_west [expr {0.3 - 0.12 / 2}]                 ;# VSS strap edge at lattice position 0
+set pair_east [expr {$pair_west + 0.12 + 0.072 + 0.12}]  ;# VDD strap edge
+dict for {channel edges} $walls {
+  if {[tcl::mathfunc::max {*}$edges] - [tcl::mathfunc::min {*}$edges] < $core_height / 2} {
+    continue
+  }
+  lassign $channel left right
+  set first [expr {int(ceil(($left + $halo - $core_x - $pair_west) / $lattice))}]
+  set last [expr {int(floor(($right - $halo - $core_x - $pair_east) / $lattice))}]
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -offset [expr {0.3 + $first * $lattice}] \
+    -pitch [expr {($last - $first) * $lattice}] -number_of_straps 2
+}
+
 # MACRO GRID
 # M5 straps cross every macro, land on its M4 supply stripes and meet the
 # core grid's M6 straps above it
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {2.16 2.16 2.16 2.16}
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo [lrepeat 4 $halo]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
