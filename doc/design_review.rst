@@ -116,7 +116,7 @@ The refined interface and pipeline rules were reviewed the same way before the R
 Changes after placement
 -----------------------
 
-Four changes after the first placements altered the plan. Each is kept here with the case that failed. None of them has had a review by someone outside the work yet.
+Four changes after the first placements altered the plan. Each is kept here with the case that failed. The review of these changes that follows found faults in three of them.
 
 .. list-table::
    :header-rows: 1
@@ -147,6 +147,43 @@ Four changes after the first placements altered the plan. Each is kept here with
      - high
      - M8 and M9 are full meshes, M5 straps stand at 2.7 um, and sparse M6 and M7 straps join them crossing by crossing, with no via stack through M6. The same estimate reads 2.0% and 2.3%.
      - own IR check (``make ir-check``), sign-off ir
+
+Review of the changes after placement
+-------------------------------------
+
+The four changes above and the first routed run R2 were reviewed the same way, by one reviewer who had no part in the work and read the requirements, this specification and review table, the RTL of the cache port, ingress FIFO and lookup, the constraints, the power grid script and the R2 run record. The lowest-matching-way descriptor select held up under every case tried. The findings and what was done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 28 20
+
+   * - case
+     - failing case
+     - severity
+     - change
+     - covered by
+   * - macro address from the ingress FIFO's valid bits (A1)
+     - Routed run R2: setup -69.5 ps at SS from the FIFO's ``entry_valid[4]`` through ``empty``, the head bypass, ``hdr_valid`` and one set net to 64 macro address pins over 143 um. The +6.8 ps of run P3 had ideal clocks and placement parasitics.
+     - medium
+     - FIFO emptiness, ``hdr_valid`` and the arriving header's set are registered a cycle early, with one kept set copy for each tag and descriptor pair. A fill starts on the FIFO emptiness of the cycle before. No stage is added.
+     - slow-corner timing at global route of runs R3 and R4 (the macro address no longer among the worst endpoints before repair in R4); routed timing not yet measured; |pipeline-model|, every bench run
+   * - fills starved by a write stream at one flit a cycle (A2)
+     - After a fill's write cycle delays one header, the FIFO holds a flit in every cycle, so the one allowed delay stays used, and a second fill, with any revocation behind it, waits until the link leaves a gap, though 8 of every 9 cycles are payload cycles.
+     - medium
+     - A fill also starts in an idle cycle in which two or more payload flits of the current packet are owed (a flop), since no header can reach the port in its write cycle. The interface states the remaining case (packets of at most one payload flit without an empty cycle), its bound at the link's rate, and the acknowledge bound in a write stream.
+     - |bursts| (fills and revocations during a write stream, planted fault ``fill_start_owed_off``), |pipeline-model|
+   * - grid densified on an estimated activity (A3)
+     - The own IR check used 188.9 mW (every input toggling half the cycles) against the 50.4 mW that sign-off measures in the write stream. The 2.7 um M5 pitch chosen on it doubled the M2 to M5 via stacks (about 42,600), closing M3 and M4 tracks in every row where R2's router stalled.
+     - medium
+     - The own check takes the measured activity of the write stream and of parallel MBIST on the final netlist and solves both at 1.25 times. The M5 pitch is derived from the measured cases: 8.1 um (14,145 stacks against 42,596), with a strap pair inside each halo of the three macro-group channels, since parallel MBIST proved the larger case (82.7 mW on R2's netlist, because the MBIST lock holds the functional reset, which opens every clock gate) and at 8.1 um alone read 3.34% in the first channel. With the pairs it reads 2.92% and 2.85% on R2's layout, worst in the table.
+     - own IR check (``make ir-check``), |signoff-ir|, route marker counts of runs R2 and R3, channel straps from run R4
+   * - functional reset path untested (A4)
+     - With ``test_mode`` at 1 the ``rst_n`` synchronizer's output and the MBIST lock leg of the core reset are bypassed and off the chains, so a stuck-at-1 on the synchronizer's last stage passes every pattern and MBIST.
+     - medium
+     - A functional reset step in the production test procedure (integration notes): ``test_mode`` 0, ``rst_n`` low for 32 cycles, STATUS.core_in_reset read over APB inside and after the reset. The faults that stay untestable are listed there.
+     - |resets| (planted fault ``reset_sync_stuck_high``)
+
+The same review traced most of R2's detailed-route markers to the via stacks of A3, and named three hot spots that the placement did not relieve: the row band above the macro group, the west edge, and the table's slot comparator near x 356 to 366 um. These are closure work and are covered by the run records.
 
 .. |workload| replace:: bench run workload
 .. |read_stream| replace:: bench run read_stream

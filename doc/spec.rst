@@ -536,6 +536,10 @@ Power
      - 0.12, 0.072
      - 8.1
      - about 6%
+   * - M5, macro-group channels
+     - 0.12, 0.072
+     - one pair more inside each halo
+     - about 2% of a channel
    * - M5, over macros
      - 0.12, 0.072
      - 5.4
@@ -555,7 +559,26 @@ Power
 
 - Cells are LVT first, flops and clock buffers included. SLVT stays at or below 32% of instances.
 
-The IR limit is 3% per rail at 1.25 times the larger of the sustained write stream and parallel MBIST. Static drop is linear in current, so we hold the drop at 1x power to 3% / 1.25 = 2.4%. Sign-off takes the activity of the sustained write stream and adds every macro at its full figure as if accessed every cycle, which covers parallel MBIST as well.
+The IR limit is 3% per rail at 1.25 times the larger of the sustained write stream and parallel MBIST. Static drop is linear in current, so we hold the drop at 1x power to 3% / 1.25 = 2.4%. Sign-off takes the activity of the sustained write stream and adds every macro at its full figure as if accessed every cycle. Parallel MBIST draws more, so the project's own check solves both cases. It runs the bench's workload and MBIST runs on the final netlist in a gate-level simulation (Verilator with the kit's cell functions) and takes each case's activity over 400 cycles of its steady state, after 1,000 flits of the write stream and inside March C- on the solid background. On R2's final netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 20
+
+   * - case
+     - cells
+     - macros
+     - total
+   * - sustained write stream
+     - 24.9 mW
+     - 22.8 mW
+     - 47.7 mW
+   * - parallel MBIST
+     - 59.9 mW
+     - 22.8 mW
+     - 82.7 mW
+
+MBIST is the larger case because the MBIST lock holds the functional reset, which the clock-gate wrapper ORs into every enable, so every gate is open and all 19,000 flops are clocked in every cycle (clock tree 30.8 mW, flop internal power 22.0 mW). The IR case is therefore 1.25 x 82.7 = 103.4 mW.
 
 .. list-table::
    :header-rows: 1
@@ -618,7 +641,39 @@ We derive the M5 pitch from the measured case instead. On R2's placement, with t
      - 1.87%
      - cells between the descriptor macros
 
-Up to 5.4 um the drop is set by M5 to M9 and by the macros' own feed. From 8.1 um the M1 and M2 rails take half of it, worst in the 20 um channels of the macro group, where the rails are cut at the macro halos and fed from one side. We take 8.1 um, which keeps the drop at 1.25 times the write stream to about half the 3% limit and cuts the stacks to a third of R2's. The other half is the margin for the parallel MBIST case, for the activity's spread over the die, which the scaled figures do not follow, and for the chip's own drop ahead of the bumps. The own check on the final layout takes the measured activity of both cases.
+Up to 5.4 um the drop is set by M5 to M9 and by the macros' own feed. From 8.1 um the M1 and M2 rails take half of it, worst in the 20 um channels of the macro group, where the rails are cut at the macro halos and fed from one side. We first took 8.1 um on the write stream alone (run R3). The measured MBIST case then showed the channels' weakness at full scale, on R2's final layout at 1.25 times each case's measured power:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 20 20 18
+
+   * - grid
+     - stacks
+     - MBIST VDD, VSS
+     - write VDD, VSS
+     - worst point
+   * - M5 at 2.7 um
+     - 42,596
+     - 1.57%, 1.52%
+     - 0.98%, 1.03%
+     - table
+   * - M5 at 5.4 um
+     - 21,298
+     - 2.33%, 2.12%
+     - 1.77%, 1.28%
+     - first channel
+   * - M5 at 8.1 um
+     - 14,145
+     - 3.34%, 3.36%
+     - 1.80%, 1.69%
+     - first channel
+   * - M5 at 8.1 um and a strap pair inside each halo of the three channels
+     - 15,960
+     - 2.92%, 2.85%
+     - 1.59%, 1.65%
+     - table
+
+The grid of the last row is the flow's from run R4 on. The channel pairs take the channels to 1.42% and 1.45%, and the worst point moves to the outstanding-request table, which is left only 3% under the limit in power. Straps over the table would put stacks in the router's worst area, so the remaining lever there is clock power in MBIST (every gate is held open by the lock), which is a change of the RTL and is not made. The figures rest on R2's layout; the own check on each final layout is the one that counts.
 
 Sizes and margins
 -----------------

@@ -95,6 +95,42 @@ with placement or global-route parasitics as the stage column says.
      - 82,329 without taps and fill
      - 23,878 (with the macros)
      - 55%
+   * - E3
+     - 47a6d97, flow of 8e6d278 with M5 at 10.8 um
+     - global route; its hold repair stopped after 35 minutes
+     - +0.1 (global route, before hold repair)
+     - 0.0
+     - not run
+     - not run
+     - 0
+     - not run
+     - 80,157 after the tree
+     - 23,560 (with the macros)
+     - 55%
+   * - R3
+     - 3f644aa, flow 8e6d278
+     - detailed route, stopped in the fourth pass
+     - -97.5 (global route)
+     - -2.78
+     - not run
+     - -67.3 (FF, global route, not yet repaired)
+     - 0
+     - 22,866, 2,904 and 1,726 router markers after passes 0 to 2
+     - 84,615 nets routed globally (7,403 hold buffers at the tree)
+     - 23,944 (with the macros)
+     - 55%
+   * - R4
+     - 3f644aa, flow 5cf6151
+     - global route; detailed route running at the end of the session
+     - -68.0 (global route)
+     - -2.23
+     - not run
+     - -66.6 (FF, global route, not yet repaired)
+     - 0
+     - see its record
+     - 6,695 hold buffers at the tree
+     - 23,890 (with the macros)
+     - 55%
 
 The outline of P1 to P3 and C1 is 446.2 x 102.1 um (core 441.9 x 97.7 um, 4.52:1), and of C2 and R2, on the
 frozen RTL, 445.4 x 102.1 um (core 441.1 x 97.7 um), each set from the synthesized area at 50% utilization. Shift mode (10 ns) has more than 4.9 ns of slack in every run.
@@ -107,3 +143,5 @@ Records
 - `P3: placed timing met in every mode <p3_placed.rst>`_
 - `C1 and C2: clock tree and the first detailed route <c1_clock_tree.rst>`_
 - `R2: first full pass to GDS and sign-off <r2_first_full_pass.rst>`_
+- `E3 and R3: routability, the derived grid and the cache port from flops <r3_routability.rst>`_
+- `R4: channel straps and the table's density screen <r4_density_screen.rst>`_

@@ -1,0 +1,54 @@
+R4: channel straps and the table's density screen
+=================================================
+
+Run R4 took R3's netlist (RTL of commit 3f644aa) through the flow of commit 5cf6151, which adds two things
+to R3's: a strap pair inside each halo of the three macro-group channels, for the MBIST IR case, and a
+density screen over the outstanding-request table, where R2 and R3 left most router markers. Floorplan to
+global route ran on 4 threads beside R3's detailed route, and detailed route on 10.
+
+Placement
+---------
+
+The first global placement finds the table, and the screen is a partial blockage over the middle 90% of
+its cells, limited to their mean padded density over the free core area:
+
+.. code-block:: text
+
+   table screen: 9822 cells in 319.2 6.0 405.0 69.3 um, at most 55%
+
+The placer counts more area than that mean (its own utilization figure is 63.4%, and 67.5% with the
+screen), so the screen over-thins the table. In bins of 20 x 10 um the screened area holds 20% to 29% cell
+area and the logic around it 40% to 50%, against 50% to 62% and about 45% in R3. A limit taken from the
+placer's own figure would even the two out; it is the next change to judge.
+
+Clock tree
+----------
+
+The tree was shorter in spread than R3's, and took fewer hold buffers:
+
+.. code-block:: text
+
+   clk at slow: 18976 registers, arrival 362.3 to 473.2, mean 429.4      (R3: 349.6 to 490.0, mean 427.5)
+   apb_pclk at slow: 563 registers, arrival 399.7 to 429.2, mean 421.9
+   hold buffers: 6,695                                                  (R3: 7,403; R2: 6,011)
+
+After repair the slow corner missed setup by 1.0 ps (TNS -1 ps) and both corners met hold on placement
+parasitics.
+
+Global route
+------------
+
+No overflow, with use as in R3:
+
+.. code-block:: text
+
+   M2              375165        224855           59.93%             0 /  0 /  0
+   M3              714113        415286           58.15%             0 /  0 /  0
+   M4              739340        414713           56.09%             0 /  0 /  0
+   M5              930235        263912           28.37%             0 /  0 /  0
+   M6             1015284        519928           51.21%             0 /  0 /  0
+   M7              865983         81244            9.38%             0 /  0 /  0
+
+On the fresh route after setup repair the slow corner read -68.0 ps (TNS -2.23 ns, R3 -97.5 ps and
+-2.78 ns), the fast corner's hold -66.6 ps (TNS -21.3 ns, left to the ECO stage), and 159 pins broke the
+slew limit (R3 380).

@@ -9,45 +9,54 @@ full scan, clock gating, an IEEE 1149.1 TAP and memory BIST.
 
 ![routed layout, run R2: cells in blue, macros in grey, M6 in brown and M7 in violet](runs/rma_routed.png)
 
-The design is **not signed off**. Run R2 (commit 47a6d97 for the RTL, the flow of the commit that records
-it) took the full design through every stage to a GDS and through the whole `signoff run`. The function,
-equivalence, crossing, structure, placement, grid, power and IR checks pass on the routed layout; routing,
-DRC and LVS fail on the 6,749 markers that two passes of the detailed router left, and timing misses setup
-by 69.5 ps and hold by 18.6 ps. Every miss stands in signoff/pending with its figure and cause, and
-runs/r2_first_full_pass.rst has the record.
+The design is **not signed off**. Run R2 (RTL of commit 47a6d97, flow of commit 578467f) is the last run
+taken through every stage to a GDS and through the whole `signoff run`: the function, equivalence,
+crossing, structure, placement, grid, power and IR checks pass on its routed layout; routing, DRC and LVS
+fail on the 6,749 markers that two passes of the detailed router left, and timing misses setup by 69.5 ps
+and hold by 18.6 ps. Every miss stands in signoff/pending with its figure and cause.
 
-Closed: the RTL and its bench (every run passes on RTL and on the final netlist), the protocol models,
+Since R2 the cache port's macro address and the fill start come from flops (review findings A1 and A2,
+commit 3f644aa), the bench covers fills and revocations in a write stream and the functional reset step
+of the production test (A2, A4), the own IR check runs on measured activity (A3), and the flow derives
+the M5 straps from it, pads every cell, delays apb_pclk to clk's insertion for shift, screens the table's
+density and repairs hold by mode in the ECO stage. Run R3 on the new RTL cut the router's markers to
+22,866, 2,904 and 1,726 after its first three passes (R2: 34,274 and 6,749 after two), but a pass still
+took about 40 minutes and it was stopped unconverged; run R4, with the channel straps and the density
+screen, was in detailed routing when this was written. runs/ has the records.
+
+Closed: the RTL and its bench (every run passes on RTL, and on R2's final netlist), the protocol models,
 equivalence, clock-domain crossings, the structure of the netlist, scan stitching and the shift through
-every chain, the power grid and sign-off's IR drop, the reset check, the SLVT share and the outline.
-Open: routing convergence and with it DRC and LVS, setup, hold and slew, clock-pin slew on the table's
-gated clocks, and the own IR check at 1.25 times an estimated power (see Open items).
+every chain, the power grid and sign-off's IR drop, the own IR check on R2's layout, the reset check, the
+SLVT share and the outline. Open: routing convergence and with it DRC and LVS, setup, hold and slew after
+an ECO on a converged route, clock-pin slew on the table's gated clocks, the clock skew (see Open items).
 
 ## Targets and results
 
 Run R2 is the RTL of commit 47a6d97 taken through the flow of commit 578467f (`make views
 RMA_DROUTE_PASSES=1 RMA_ECO_REPAIR=0`, the pass count as that commit read it, which ran two router passes)
-and `signoff run signoff/rma.toml -j 10` at the same commit. Bench figures are also those of `make test`
-at commit d76e616, which passed from a clean clone.
+and `signoff run signoff/rma.toml -j 10` at the same commit. R3 and R4 are the RTL of commit 3f644aa
+through the flows of commits 8e6d278 and 5cf6151, up to global and detailed routing. Bench figures are
+those of `make test` at commit 3b3f363, which passed from a clean clone in CI.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, func and capture | 889 ps, WNS >= 0 | -69.5 ps (95 and 80 endpoints; TNS -2.40 and -1.97 ns), extracted | R2 at 578467f, sign-off |
+| core clock, slow corner, func and capture | 889 ps, WNS >= 0 | -69.5 ps (95 and 80 endpoints; TNS -2.40 and -1.97 ns), extracted; -68.0 ps at R4's global route before the ECO | R2 at 578467f, sign-off; R4 at 5cf6151 |
 | hold at the fast corner | >= 0 | -18.6 ps (1,168 endpoints, TNS -7.0 ns) | R2 at 578467f, sign-off |
-| scan shift at 10 ns | met | setup met; hold -146.6 ps at the handshake synchronizers, 3 endpoints at SS | R2 at 578467f, sign-off |
+| scan shift at 10 ns | met | setup met; hold -146.6 ps at the handshake synchronizers, 3 endpoints at SS, from apb_pclk 151 ps ahead of clk; R3 and R4 put apb_pclk within 8 ps of clk's mean | R2 at 578467f, sign-off; R3, R4 clock tree |
 | setup and hold uncertainty | 27 ps, 8 ps | in the SDC of every mode | constraints/rma.sdc |
-| request throughput | >= 0.99 flit/cycle | 1.00 | bench run workload, RTL and final netlist; R2 sign-off and d76e616 `make test` |
-| response throughput | >= 0.99 flit/cycle | 1.00 | bench run read_stream; R2 and d76e616 |
-| hit latency | <= 9 cycles | 9 (largest over all runs, in the model's traces) | bench runs bursts and latency_traces; R2 and d76e616 |
-| MBIST run, all macros | < 15,000 cycles | 12,970, on RTL and on the final netlist | bench run mbist; R2 sign-off gatesim and d76e616 |
-| standard cells | about 50,000 (ceiling 100,000) | 66,227 synthesized, 82,329 routed (taps and fill aside) | R2 at 578467f |
-| starting utilization | 50% | 50% (core 43,110 um2), 55% routed | R2 at 578467f |
-| outline | about 4.5:1 | 445.4 x 102.1 um die (core 441.1 x 97.7 um) | R2 at 578467f |
-| SLVT share | <= 32% of instances | 1.0% | R2 at 578467f, `make check-vt` |
-| signal layers | M1 to M7 | M2 to M7 used; M8 and M9 carry only the grid | R2 at 578467f |
-| power | (no target) | 50.4 mW in the workload run on the final netlist, macros at the specification's figures | R2 at 578467f, sign-off power |
-| static IR drop | <= 3% at 1.25 times the power | sign-off at the workload: 0.71% at 1x; own check at 1.25 times an estimated write stream: VDD 2.56%, VSS 3.37% | R2 at 578467f, sign-off ir, `make ir-check` |
+| request throughput | >= 0.99 flit/cycle | 1.00 | bench run workload; 3b3f363 `make test`, R2 sign-off |
+| response throughput | >= 0.99 flit/cycle | 1.00 | bench run read_stream; 3b3f363, R2 |
+| hit latency | <= 9 cycles | 9 (largest over all runs, in the model's traces); at most 8 in a write stream with fills | bench runs bursts and latency_traces; 3b3f363, R2 |
+| MBIST run, all macros | < 15,000 cycles | 12,970, on RTL and on R2's final netlist | bench run mbist; 3b3f363, R2 sign-off gatesim |
+| standard cells | about 50,000 (ceiling 100,000) | 67,396 synthesized (R2: 66,227), 82,329 routed in R2 (taps and fill aside) | R3/R4 synthesis; R2 |
+| starting utilization | 50% | 50% (core 43,110 um2), 55% after the tree | R2, R3, R4 |
+| outline | about 4.5:1, die at most 45,500 um2 | 445.4 x 102.1 um die, 45,457 um2 (core 441.1 x 97.7 um) | R2, R3, R4 |
+| SLVT share | <= 32% of instances | 1.0% in R2; 0.0% at R3's placement | R2 `make check-vt`; R3 |
+| signal layers | M1 to M7 | M2 to M7 used; M8 and M9 carry only the grid | R2, R3, R4 |
+| power | (no target) | 50.4 mW in the workload run; own gate-level runs on R2's netlist: write stream 47.7 mW, parallel MBIST 82.7 mW, macros at the specification's figures | R2 sign-off power; own check at 3b3f363 |
+| static IR drop | <= 3% at 1.25 times the larger of the write stream and MBIST | own check on R2's layout (M5 at 2.7 um): MBIST VDD 1.57%, VSS 1.52%, write 0.98%, 1.03%; the flow's grid from R4 on, rebuilt on R2's layout: 2.92% and 2.85%; sign-off at the workload: 0.71% at 1x | own check at 3b3f363 and 5cf6151 on R2's layout; R2 sign-off ir |
 | scan chains | 16, within 2% | 16 of 1,217 to 1,218 flops, 8 lockup latches; a shift through every chain passes | R2 at 578467f, `make check-scan scan-shift` |
-| routing | no marker | 6,749 router markers after two passes | R2 at 578467f |
+| routing | no marker | 6,749 router markers after two passes (R2); 1,726 after three (R3, stopped) | R2, R3 |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing, drc, lvs, slack, clocks and electrical fail, and record has no row yet, each in signoff/pending | R2 at 578467f |
 
 Figures that involve a macro rest on the fakeram abstract views, which have typical timing only and a
@@ -59,7 +68,9 @@ The RTL is frozen at commit 47a6d97. Its synthesis (run R2) gives 66,227 cells, 
 cells counted with the scan flops that replace the plain ones, and 10,135 um2 of macros. At the starting
 utilization of 50% that is a core of 43,110 um2, which at 4.5:1 is 441.1 x 97.7 um, in a die of
 445.4 x 102.1 um with the 2.16 um margin. From here on an RTL change needs a reason from a report, a review
-or a failing test.
+or a failing test. One has been made since: commit 3f644aa registers the cache port's macro address and the
+fill start (review of the changes after placement, A1 and A2, and R2's routed timing), for 1,169 more cells;
+the outline stays as frozen.
 
 ## Tools
 
@@ -74,7 +85,7 @@ copied here.
 | command | what it does |
 |---|---|
 | `make test` | the test command: `signoff run signoff/rma.toml --only lock,design,bench,coverage,mutants` on the RTL |
-| `make model` | the two rumur models of the revocation protocol and the lookup pipeline (about 7 minutes) |
+| `make model` | the two rumur models of the revocation protocol and the lookup pipeline (about 8 minutes) |
 | `make synth`, `make floorplan`, `make place` | synthesis, floorplan and placement, each stage saving a database under build/flow |
 | `make cts`, `make global-route`, `make route`, `make eco`, `make finish` | scan stitching and clock tree, global and detailed routing, the ECO stage, fill and GDS |
 | `make views` | the hand-off views in build/flow/views: GDS, abstract LEF, Liberty for each corner, netlist, SPEF, SDC and the pin order |
@@ -108,23 +119,26 @@ are never committed.
 
 ## Open items
 
-Each stands in signoff/pending with its figure; runs/r2_first_full_pass.rst has the detail.
+Each sign-off miss stands in signoff/pending with its figure; the run records have the detail.
 
-- Routing: two passes of the detailed router (about 50 minutes each on 10 threads, up to 44 GB) left
-  6,749 markers, most on M2 and M3, and with them the DRC and LVS failures (244 shorts) and the clock-pin
-  slew misses on the table's gated entry clocks. The router was stopped there for time, not for lack of
-  progress (34,274 markers after the first pass).
-- Timing: setup misses by 69.5 ps at the slow corner, hold by 18.6 ps at the fast corner, and 322 pins
-  exceed the slew limit. The ECO stage exists as a scripted stage but its repairs were left off in R2
-  (`RMA_ECO_REPAIR=0`), since its reroute would have cost another hour.
-- Shift-mode hold misses by 146.6 ps at the handshake synchronizers and by 40.7 ps at scan_out.
-- The own IR check fails on VSS (3.37%) at 1.25 times an estimated write stream of 188.9 mW, almost four
-  times the 50.4 mW that sign-off measures in the workload run; sign-off's IR check passes at 0.71%.
-- The sign-off run of R2 was made without `--record`, so runs/signoff.csv has no row yet.
-- The GDS of R2 lacked 17 M2 shapes of the database, since it was written after extraction; the flow now
-  writes it first, and no run has confirmed the fix yet.
+- Routing does not yet converge in the time a session allows. R3 fell from 22,866 markers to 1,726 in three
+  passes, but each pass took 33 to 55 minutes on 10 threads at up to 41 GB, and the router writes its
+  database only at the end. Most of what is left is M2 end-of-line keep-out in the densest rows. R4 screens
+  the table's density (over-thinning it, see its record) and was still routing. With routing open, DRC,
+  LVS, the ECO repairs on extracted wires, the GDS with every database shape, the clock-pin slew on the
+  table's gated clocks and a full sign-off run with `--record` are open too.
+- Timing after the ECO is unmeasured on the new RTL. R2 missed setup by 69.5 ps and hold by 18.6 ps, and
+  shift hold by 146.6 ps from apb_pclk running 151 ps ahead of clk, which the tree now corrects.
+- The ECO stage repairs hold in shift before the functional repairs, in one session, because a second
+  `read_sdc` adds to the constraints in force. OpenSTA's modes (`define_scene -mode`, `read_sdc -mode`)
+  would let one repair see every mode, but in this OpenROAD the first three modes' constraints read as
+  unconstrained and repair_timing crashed (signal 11 in `makeBufferedNetGroute`) on R2's database.
+- The clock tree's spread at the slow corner is 111 ps in R4 (140 ps in R3, 99 ps in R2), set by the
+  counter snapshot registers behind their gate (late) and single PLRU and table groups (early). Hold
+  buffers at the tree: 6,695 in R4 against 6,011 in R2. Neither is yet lower than in R2.
+- The own IR check's MBIST case is the larger one, because the MBIST lock holds the functional reset, which
+  opens every clock gate. With the flow's grid the outstanding-request table is left 3% under the limit in
+  power on R2's layout; the check on R4's own layout waits for its route.
 - Mutant survivors that still need sharper bench cases: the NACK turn's reset value, the configuration
-  handshake's request release, the E3 eviction stale match and, in control logic, the payload staging
-  room. The bar (26 of 30, 14 of 20) is met with 27 and 19.
-- The architecture changes after placement (see the design review) have had no review by someone outside
-  the work.
+  handshake's request release, the E3 eviction stale match, the payload staging room and the idle start's
+  re-read term. The bar (85% and 70%) is met with 27 of 30 and 18 of 20.
