@@ -507,6 +507,14 @@ Pins are on M4 on the west and east edges and on M5 on the north and south edges
 - North: ``fill_`` and ``miss_`` over the cache macros, ``apb_`` over 50 um in the middle, ``rvk_`` from the east edge of the payload buffer to 35 um from the east edge, 412 pins.
 - South: ``clk`` and ``rst_n`` in the middle, the TAP just west of them, ``scan_en`` and ``test_mode`` just east, and ``scan_in[i]`` and ``scan_out[i]`` together in the i-th sixteenth of the edge, 41 pins.
 
+Placement and routing
+---------------------
+
+- Every cell keeps a free site on each side in legalization (two in global placement), so the router can reach the M1 pins from M2. The padded cells fill about 63% of the free core.
+- Global placement is timing- and routability-driven. A first placement finds the outstanding-request table, and a partial blockage over the middle 90% of its cells then holds its density down for a second placement, since the table's comparator and response read need about twice the wire of other logic of the same area and the router left most of its markers there (runs R2 and R3).
+- Global routing keeps back 65% of M2, 55% of M3, 40% of M4, 30% of M5 and 10% of M6 and M7, so that the long nets move up to M5 to M7 and the lower layers are left to pin access and the grid's via stacks. Signals and clocks use M2 to M7.
+- Hold is repaired after the tree on placement parasitics and in the ECO stage on the extracted wires of the route that ships; setup is repaired at the tree, at global route and in the ECO stage.
+
 Clocking
 --------
 
@@ -514,7 +522,7 @@ Clocking
 - The ten macro clock pins are hung on the register tree after CTS, so each macro is balanced with the registers that launch its inputs and capture its outputs.
 - The trunk is estimated with M5 resistance.
 - ``apb_pclk`` and ``tap_tck`` drive small local trees near the APB registers and the TAP.
-- In shift all clocks run at 10 ns (``tap_tck`` at 20 ns), and the lockup latches absorb the skew between ``clk`` and ``apb_pclk`` where chains cross.
+- In shift all clocks run at 10 ns (``tap_tck`` at 20 ns) from one scan clock. Delay buffers at the root of ``apb_pclk`` bring its mean insertion to that of ``clk`` at the slow corner, since the handshake synchronizers and ``scan_out`` see the difference as skew (R2 missed shift hold by 146.6 ps with ``apb_pclk`` 151 ps early). The lockup latches cover what remains where chains cross.
 
 Power
 -----

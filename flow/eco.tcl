@@ -4,26 +4,9 @@ source [file join [file dirname [info script]] corners.tcl]
 read_fast_corner
 load_stage route/2_detail
 set ::clock_tree_built 1
-read_sdc $root/constraints/rma_flow.sdc
 set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach scene {slow fast} {
   read_spef -corner $scene $build/route/rma.spef
-}
-puts "routed, before the ECO"
-report_corners
-
-# A routed design with nothing to repair passes through unchanged, and so
-# does one whose repairs make leaves off (RMA_ECO_REPAIR=0)
-set misses [expr {[worst_slack -max -scene slow] < 0 || [worst_slack -min -scene fast] < 0}]
-foreach kind {max_slew max_capacitance} {
-  incr misses [sta::${kind}_violation_count]
-}
-if {!$misses || !$::env(RMA_ECO_REPAIR)} {
-  puts "no repair ($misses misses, repair [expr {$::env(RMA_ECO_REPAIR) ? {on} : {off}}]): the routed database is kept"
-  file copy -force $build/route/drc.rpt $build/eco/drc.rpt
-  write_db $build/eco/1_eco.odb
-  extract_corners $build/eco/rma.spef
-  exit
 }
 
 # STATE BEFORE THE REPAIRS
@@ -43,24 +26,48 @@ foreach net [$block getNets] {
     dict set nets $net [pins_of $net]
   }
 }
+set repair $::env(RMA_ECO_REPAIR)
+if {$repair} {
+  global_route -start_incremental
+}
 
-# REPAIRS
-# Slew and load at the routed parasitics first, with scan_en free as at
-# global route, then setup. Hold is repaired in each mode's own constraints
-# at both corners, since shift times clk against apb_pclk and capture holds
-# rst_n, and setup is checked again after the hold buffers.
-global_route -start_incremental
+# MODES
+# The repairs run on the functional constraints. Capture and MBIST add no
+# hold check to them beyond the reset bypass, which capture holds at 1.
+# Shift is judged in a session of its own by the stage's timing reports: a
+# second read_sdc adds to the constraints in force rather than replacing
+# them, so shift read after the functional constraints kept their false hold
+# paths between clk and apb_pclk. Read first, on R2's routed database, it
+# gave the sign-off's -146.6 ps, and 63 hold buffers mended it, but the
+# functional repair that followed then stopped on a net of those buffers
+# (RSZ-0074, no global route to one of its pins). The cause of the shift
+# misses, apb_pclk ahead of clk, is corrected in the tree instead.
+read_sdc $root/constraints/rma_flow.sdc
+puts "routed, before the ECO"
+report_corners
+set misses [expr {[worst_slack -max -scene slow] < 0 || [worst_slack -min -scene fast] < 0}]
+foreach kind {max_slew max_capacitance} {
+  incr misses [sta::${kind}_violation_count]
+}
+
+# A routed design with nothing to repair passes through unchanged, and so
+# does one whose repairs make leaves off (RMA_ECO_REPAIR=0)
+if {!$misses || !$repair} {
+  puts "no repair ($misses misses, repair [expr {$repair ? {on} : {off}}]): the routed database is kept"
+  file copy -force $build/route/drc.rpt $build/eco/drc.rpt
+  write_db $build/eco/1_eco.odb
+  extract_corners $build/eco/rma.spef
+  exit
+}
+
+# Slew and load at the routed parasitics, with scan_en free as at global
+# route, then setup, hold at both corners, and setup again after the hold
+# buffers
 unset_case_analysis [get_ports scan_en]
 repair_design
 read_sdc $root/constraints/rma_flow.sdc
 repair_timing -setup -repair_tns 100
-foreach mode {shift capture mbist func} {
-  read_sdc $root/constraints/rma_$mode.sdc
-  puts "hold repair in $mode"
-  report_corners
-  repair_timing -hold -hold_margin 5
-}
-read_sdc $root/constraints/rma_flow.sdc
+repair_timing -hold -hold_margin 5
 repair_timing -setup -repair_tns 100
 
 # Only new and resized cells move when the placement is legalized

@@ -129,10 +129,15 @@ Each sign-off miss stands in signoff/pending with its figure; the run records ha
   table's gated clocks and a full sign-off run with `--record` are open too.
 - Timing after the ECO is unmeasured on the new RTL. R2 missed setup by 69.5 ps and hold by 18.6 ps, and
   shift hold by 146.6 ps from apb_pclk running 151 ps ahead of clk, which the tree now corrects.
-- The ECO stage repairs hold in shift before the functional repairs, in one session, because a second
-  `read_sdc` adds to the constraints in force. OpenSTA's modes (`define_scene -mode`, `read_sdc -mode`)
-  would let one repair see every mode, but in this OpenROAD the first three modes' constraints read as
-  unconstrained and repair_timing crashed (signal 11 in `makeBufferedNetGroute`) on R2's database.
+- The ECO stage repairs on the functional constraints only. A second `read_sdc` adds to the constraints in
+  force, so shift cannot follow function in one session; shift read first gave sign-off's -146.6 ps on
+  R2's database and 63 hold buffers mended it, but the functional repair after it stopped on one of their
+  nets (RSZ-0074). OpenSTA's modes (`define_scene -mode`, `read_sdc -mode`) would let one repair see every
+  mode, but in this OpenROAD three of four modes read as unconstrained and repair_timing crashed (signal 11
+  in `makeBufferedNetGroute`). The cause of the shift misses, apb_pclk ahead of clk, is corrected in the
+  tree instead; a shift ECO in a session of its own is the fallback if the timing reports still show one.
+  A trial of the stage's repairs on R2's routed database (without its reroute) left setup at +0.1 ps,
+  hold at +5.0 ps and 23 slew misses (from 322) after 43 slew buffers and 1,475 hold buffers.
 - The clock tree's spread at the slow corner is 111 ps in R4 (140 ps in R3, 99 ps in R2), set by the
   counter snapshot registers behind their gate (late) and single PLRU and table groups (early). Hold
   buffers at the tree: 6,695 in R4 against 6,011 in R2. Neither is yet lower than in R2.
