@@ -137,7 +137,8 @@ Each sign-off miss stands in signoff/pending with its figure; the run records ha
   in `makeBufferedNetGroute`). The cause of the shift misses, apb_pclk ahead of clk, is corrected in the
   tree instead; a shift ECO in a session of its own is the fallback if the timing reports still show one.
   A trial of the stage's repairs on R2's routed database (without its reroute) left setup at +0.1 ps,
-  hold at +5.0 ps and 23 slew misses (from 322) after 43 slew buffers and 1,475 hold buffers.
+  hold at +5.0 ps and 23 slew misses by the flow's own count (36 before; sign-off counted 322 pins on R2)
+  after 43 slew buffers and 1,475 hold buffers.
 - The clock tree's spread at the slow corner is 111 ps in R4 (140 ps in R3, 99 ps in R2), set by the
   counter snapshot registers behind their gate (late) and single PLRU and table groups (early). Hold
   buffers at the tree: 6,695 in R4 against 6,011 in R2. Neither is yet lower than in R2.
