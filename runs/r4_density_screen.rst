@@ -52,3 +52,24 @@ No overflow, with use as in R3:
 On the fresh route after setup repair the slow corner read -68.0 ps (TNS -2.23 ns, R3 -97.5 ps and
 -2.78 ns), the fast corner's hold -66.6 ps (TNS -21.3 ns, left to the ECO stage), and 159 pins broke the
 slew limit (R3 380).
+
+Detailed route
+--------------
+
+The first pass ended with as many markers as R3's, so the density screen did not relieve the router:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 22807.                         (R3: 22,866)
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    369      0    292      0     83      0     99      0
+   EOL                  0    647      0    134      0    134      0     34      0     15      0      6
+   Metal Spacing      374   1015      0   1389      0    447      0    206      0     62      0     31
+   Recheck              7   3116      0   2202      0   1105      0    394      0    130      0     27
+   Short                0   1362     29    601     36    293     37    245     12    226     12     77
+   eolKeepOut           0   6075      0    568      0    660      0    156      0     75      0     24
+
+M2 end-of-line keep-out leads in both runs, and the table's share of the markers is unknown until the
+router writes its report at the end of the run, so the screen was judged on the wrong evidence: R2's
+marker map, whose table cluster came with M3 spacing on the grid's stacks that R3 had already cut. The
+next step is a marker map per pass, read before the next placement change.
