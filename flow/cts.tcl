@@ -289,6 +289,28 @@ proc branch_arrivals {} {
 }
 
 set delay_master BUFx4_ASAP7_75t_L
+
+# Moves every load of a clock net behind a new delay buffer, which joins the
+# trunk so that it stays where it is put
+proc delay_loads {net name x y} {
+  global delay_master trunk_buffers trunk_nets
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set delay [add_buffer $delay_master ${name}_buffer $x $y]
+  set link [add_clock_net $name]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $link
+  }
+  [$delay findITerm A] connect $net
+  [$delay findITerm Y] connect $link
+  lappend trunk_buffers $delay
+  lappend trunk_nets $link
+}
 set delay_step 20.0
 set delays 0
 for {set round 0} {$round < 8} {incr round} {
@@ -309,14 +331,7 @@ for {set round 0} {$round < 8} {incr round} {
       }
     }
     lassign [center_of [[$driver getInst] getBBox]] x y
-    set delay [add_buffer $delay_master clk_registers_delay_buffer_${region}_$round $x $y]
-    set link [add_clock_net clk_registers_delay_${region}_$round]
-    $driver disconnect
-    $driver connect $link
-    [$delay findITerm A] connect $link
-    [$delay findITerm Y] connect $net
-    lappend trunk_buffers $delay
-    lappend trunk_nets $link
+    delay_loads $net clk_registers_delay_${region}_$round $x $y
     incr delays
     incr added
   }
@@ -378,22 +393,7 @@ for {set round 0} {$round < 16} {incr round} {
   if {$clk_mean - $apb_mean < $delay_step / 2} {
     break
   }
-  set loads {}
-  foreach iterm [$apb_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  set delay [add_buffer $delay_master clk_apb_delay_buffer_$round $apb_x [expr {$core_top - 2.0}]]
-  set link [add_clock_net apb_pclk_delay_$round]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $link
-  }
-  [$delay findITerm A] connect $apb_net
-  [$delay findITerm Y] connect $link
-  lappend trunk_buffers $delay
-  lappend trunk_nets $link
+  delay_loads $apb_net apb_pclk_delay_$round $apb_x [expr {$core_top - 2.0}]
   incr apb_delays
 }
 puts "delay buffers at the root of apb_pclk: $apb_delays"
