@@ -19,7 +19,9 @@ routing had no overflow (M2 53.7%, M3 48.2%, M4 45.1%), with more capacity on M3
    M4              950693        428940           45.12%             0 /  0 /  0
    M5             1039069        178374           17.17%             0 /  0 /  0
 
-The repair that followed closed setup (+0.07 ps) but its hold pass, on 2,179 endpoints, had not ended one
+With the layer adjustments of R2 in both, the global router's M3 capacity rose from 897,894 to 950,181
+(+5.8%) and M4's from 917,373 to 950,693 (+3.6%) when the M2 to M5 stacks fell from 42,596 to 10,729;
+the 8.1 um pitch of R3 lies between (14,145 stacks). The repair that followed closed setup (+0.07 ps) but its hold pass, on 2,179 endpoints, had not ended one
 pass after 35 minutes. A stack trace showed every hold buffer rerouting its nets globally
 (``RepairHold::makeHoldDelay`` into ``GlobalRouter::updateDirtyRoutes``), and with the padded rows
 each of those routes ran long. The run was stopped, and hold repair moved to the ECO stage, where it runs
