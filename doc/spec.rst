@@ -511,7 +511,7 @@ Placement and routing
 ---------------------
 
 - Every cell keeps a free site on each side in legalization (two in global placement), so the router can reach the M1 pins from M2. The padded cells fill about 63% of the free core.
-- Global placement is timing- and routability-driven. A first placement finds the outstanding-request table, and a partial blockage over the middle 90% of its cells then holds its density down for a second placement, since the table's comparator and response read need about twice the wire of other logic of the same area and the router left most of its markers there (runs R2 and R3).
+- Global placement is timing- and routability-driven, with a target density at the padded utilization, so the cells spread evenly. A density screen over the outstanding-request table (run R4) thinned the table to half the density of the other logic but did not lower the router's markers and slowed its second pass, so it was taken out again.
 - Global routing keeps back 65% of M2, 55% of M3, 40% of M4, 30% of M5 and 10% of M6 and M7, so that the long nets move up to M5 to M7 and the lower layers are left to pin access and the grid's via stacks. Signals and clocks use M2 to M7.
 - Hold is repaired after the tree on placement parasitics and in the ECO stage on the extracted wires of the route that ships; setup is repaired at the tree, at global route and in the ECO stage.
 

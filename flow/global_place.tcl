@@ -19,59 +19,14 @@ repair_design -pre_placement
 
 # GLOBAL PLACEMENT
 # The placer reserves two sites a side, one more than the legalizer keeps,
-# so that legalization moves few cells. Routability-driven placement spreads
-# the outstanding-request table: its comparator and response read
-# multiplexer need about twice the M3 and M5 wire of other logic of the same
-# area, and R2 left half of its 6,749 router markers there (x 340 to 420 um).
+# so that legalization moves few cells. The padded cells fill about 63% of
+# the free core, above the density asked for, so the placer takes that
+# figure as its target and spreads the cells evenly. A density screen over
+# the outstanding-request table, where R2 left half of its router markers,
+# did not lower the markers of the first detailed-route pass and slowed the
+# second (run R4), so the table keeps the density that the placer gives it.
 set density 0.55
 global_placement -timing_driven -routability_driven -density $density -pad_left 2 -pad_right 2
-
-# DENSITY SCREEN OVER THE TABLE
-# The placer packs the outstanding-request table's entries and comparators
-# denser than the rest: 50 to 62% of the area in R3's bins of 20 x 10 um
-# against about 45% in the other logic, and the router left most of its
-# markers there in R2 and R3. A partial blockage over the middle 90% of the
-# table's cells limits the padded cells there to their mean density over the
-# free core area, and the design is placed again. The placer counts more
-# area than this mean (63% against 55% in R4), so the table ends up at about
-# half the density of the other logic: 20 to 29% of the area in R4's bins
-# against 40 to 50%.
-set block [ord::get_db_block]
-set table_x {}
-set table_y {}
-foreach inst [$block getInsts] {
-  if {[string match {u_table_path.u_ot.*} [$inst getName]]} {
-    lappend table_x [ord::dbu_to_microns [[$inst getBBox] xMin]]
-    lappend table_y [ord::dbu_to_microns [[$inst getBBox] yMin]]
-  }
-}
-proc quantile {values fraction} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
-}
-set screen [list [quantile $table_x 0.05] [quantile $table_y 0.05] [quantile $table_x 0.95] [quantile $table_y 0.95]]
-set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
-set padded 0.0
-set fixed 0.0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set width [ord::dbu_to_microns [$box getDX]]
-  set height [ord::dbu_to_microns [$box getDY]]
-  if {[$inst isFixed]} {
-    set fixed [expr {$fixed + $width * $height}]
-  } else {
-    set padded [expr {$padded + ($width + 4 * $site_width) * $height}]
-  }
-}
-set core [$block getCoreArea]
-set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-set mean_density [expr {round(100.0 * $padded / ($core_area - $fixed))}]
-puts [format "table screen: %d cells in %.1f %.1f %.1f %.1f um, at most %d%%" [llength $table_x] {*}$screen $mean_density]
-set blockage [create_blockage -region $screen -max_density $mean_density]
-global_placement -timing_driven -routability_driven -density $density -pad_left 2 -pad_right 2
-
-# The legalizer would treat the screen as a full blockage
-odb::dbBlockage_destroy $blockage
 
 estimate_parasitics -placement
 report_design_area

@@ -122,7 +122,7 @@ cut to a third. M2 end-of-line keep-out still leads:
    eolKeepOut           0    483      0     45      0     92      0     42      0     12      0      0
 
 Peak memory was 41 GB. The second pass took 41 minutes for 1,726 markers, and the markers fell by only 40%
-a pass, so the route would not have converged in the hours left to the session, and the router writes its
+a pass, so the route would not have converged in the time left for the run, and the router writes its
 database only at the end. We stopped R3 in its fourth pass and gave the machine to R4, which carries the
 fix for the IR case below and a density screen over the table; no routed database, ECO, GDS or sign-off run
 of R3 exists.

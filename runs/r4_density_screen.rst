@@ -73,3 +73,9 @@ M2 end-of-line keep-out leads in both runs, and the table's share of the markers
 router writes its report at the end of the run, so the screen was judged on the wrong evidence: R2's
 marker map, whose table cluster came with M3 spacing on the grid's stacks that R3 had already cut. The
 next step is a marker map per pass, read before the next placement change.
+
+The second pass then slowed down where R3's had not: it reached 40% of its workers after 19 minutes with
+16,421 markers (R3: 18 minutes, 17,049), but had not reported 50% 36 minutes later, where R3 took 10
+minutes. The run was stopped there, so R4 has no second-pass count and no routed database. With no
+gain in the first pass and a slower second, the screen was taken out of the flow again; the channel
+straps stay.

@@ -121,13 +121,13 @@ with placement or global-route parasitics as the stage column says.
      - 55%
    * - R4
      - 3f644aa, flow 5cf6151
-     - global route; detailed route running at the end of the session
+     - detailed route, stopped in its second pass
      - -68.0 (global route)
      - -2.23
      - not run
      - -66.6 (FF, global route, not yet repaired)
      - 0
-     - see its record
+     - 22,807 router markers after pass 0
      - 6,695 hold buffers at the tree
      - 23,890 (with the macros)
      - 55%

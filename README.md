@@ -18,13 +18,15 @@ and hold by 18.6 ps. Every miss stands in signoff/pending with its figure and ca
 Since R2 the cache port's macro address and the fill start come from flops (review findings A1 and A2,
 commit 3f644aa), the bench covers fills and revocations in a write stream and the functional reset step
 of the production test (A2, A4), the own IR check runs on measured activity (A3), and the flow derives
-the M5 straps from it, pads every cell, delays apb_pclk to clk's insertion for shift, screens the table's
-density and repairs hold by mode in the ECO stage. Run R3 on the new RTL cut the router's markers to
+the M5 straps from it, pads every cell, delays apb_pclk to clk's insertion for shift and repairs hold
+in the ECO stage on extracted wires. Run R3 on the new RTL cut the router's markers to
 22,866, 2,904 and 1,726 after its first three passes (R2: 34,274 and 6,749 after two), but a pass still
-took about 40 minutes and it was stopped unconverged; run R4, with the channel straps and the density
-screen, was in detailed routing when this was written. runs/ has the records.
+took about 40 minutes and it was stopped unconverged. Run R4 added the channel straps and a density
+screen over the table; the screen gave the same first pass (22,807 markers) and a slower second, so the
+flow keeps the straps and has dropped the screen. runs/ has the records.
 
-Closed: the RTL and its bench (every run passes on RTL, and on R2's final netlist), the protocol models,
+Closed: the RTL and its bench (every run passes on the RTL; gate-level runs on a final netlist date from
+R2's, before the A1 and A2 change), the protocol models,
 equivalence, clock-domain crossings, the structure of the netlist, scan stitching and the shift through
 every chain, the power grid and sign-off's IR drop, the own IR check on R2's layout, the reset check, the
 SLVT share and the outline. Open: routing convergence and with it DRC and LVS, setup, hold and slew after
@@ -35,7 +37,8 @@ an ECO on a converged route, clock-pin slew on the table's gated clocks, the clo
 Run R2 is the RTL of commit 47a6d97 taken through the flow of commit 578467f (`make views
 RMA_DROUTE_PASSES=1 RMA_ECO_REPAIR=0`, the pass count as that commit read it, which ran two router passes)
 and `signoff run signoff/rma.toml -j 10` at the same commit. R3 and R4 are the RTL of commit 3f644aa
-through the flows of commits 8e6d278 and 5cf6151, up to global and detailed routing. Bench figures are
+through the flows of commits 8e6d278 and 5cf6151, up to detailed routing; the flow at the head of main is
+R4's without its density screen. Bench figures are
 those of `make test` at commit 3b3f363, which passed from a clean clone in CI.
 
 | target | specification | measured | run |
@@ -121,10 +124,11 @@ are never committed.
 
 Each sign-off miss stands in signoff/pending with its figure; the run records have the detail.
 
-- Routing does not yet converge in the time a session allows. R3 fell from 22,866 markers to 1,726 in three
+- Routing does not yet converge within a few hours. R3 fell from 22,866 markers to 1,726 in three
   passes, but each pass took 33 to 55 minutes on 10 threads at up to 41 GB, and the router writes its
-  database only at the end. Most of what is left is M2 end-of-line keep-out in the densest rows. R4 screens
-  the table's density (over-thinning it, see its record) and was still routing. With routing open, DRC,
+  database only at the end. Most of what is left is M2 end-of-line keep-out. R4's density screen over the
+  table did not help and is out of the flow again; the router's marker map per pass (for example by
+  stepping it with `-single_step_dr`) is the evidence the next placement change needs. With routing open, DRC,
   LVS, the ECO repairs on extracted wires, the GDS with every database shape, the clock-pin slew on the
   table's gated clocks and a full sign-off run with `--record` are open too.
 - Timing after the ECO is unmeasured on the new RTL. R2 missed setup by 69.5 ps and hold by 18.6 ps, and
