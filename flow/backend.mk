@@ -9,8 +9,9 @@ BACKEND_FILES := flow/corners.tcl
 # The stage's stamp does not hold the setting: run make -B eco after a change.
 export RMA_ECO_REPAIR ?= 1
 
-# Passes of the detailed router; its stamp does not hold the setting either
-export RMA_DROUTE_PASSES ?= 10
+# Passes of the detailed router, at most 64, its own limit. The stamp does
+# not hold the setting either.
+export RMA_DROUTE_PASSES ?= 64
 
 # SCAN, CLOCK TREE, ROUTING, ECO, FINISH
 # Each stage reads the database of the one before and writes its own; the

@@ -11,12 +11,15 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
+# The router's markers are written after every pass, and its database too,
+# as route/passes/drt_iterN.odb: it writes 2_detail.odb only when it ends,
+# and on this design a pass takes 15 to 55 minutes, so a run that has to
+# stop early still leaves a routed database to judge. The pass count comes
+# from make (RMA_DROUTE_PASSES); the router numbers its last pass from 0.
 set violations $build/route/drc.rpt
-# The router's markers are written after every pass, to find where it
-# struggles. The pass count comes from make (RMA_DROUTE_PASSES): on this
-# design a pass takes about 50 minutes, so a run that cannot wait for the
-# router to converge ends with its markers listed rather than running on.
-# The router numbers its last pass from 0.
+file mkdir $build/route/passes
+detailed_route_debug -snapshot_dir $build/route/passes
+set_debug_level DRT snapshot 1
 detailed_route -output_drc $violations -drc_report_iter_step 1 \
   -droute_end_iter [expr {$::env(RMA_DROUTE_PASSES) - 1}] -verbose 1
 set markers [drc_count $violations]

@@ -114,6 +114,10 @@ puts "nets routed again: [dict size $touched]"
 
 global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
 set violations $build/eco/drc.rpt
+# Saved after every pass, as in the detailed-route stage
+file mkdir $build/eco/passes
+detailed_route_debug -snapshot_dir $build/eco/passes
+set_debug_level DRT snapshot 1
 detailed_route -output_drc $violations -verbose 1
 puts "detailed route: [drc_count $violations] markers"
 write_db $build/eco/1_eco.odb
