@@ -1,93 +1,130 @@
 Mazaruni-RMA integration notes
 ==============================
 
-``rma`` is a flat hard block of 446.2 x 102.1 um in the placed runs that sits in a strip between the transport engine to the north and the port logic to the south. The NIC carries eight of them, one per 200 Gb/s fabric port. The link layer connects on the west edge, the memory-side interconnect on the east edge, the translation agent, the descriptor owner and APB on the north edge, and clock, reset and test on the south edge.
+``rma`` is a flat hard block of 445.4 x 102.1 um that sits in a strip between the transport engine to the north and the port logic to the south. The NIC carries eight of them, one per 200 Gb/s fabric port. The link layer connects on the west edge, the memory-side interconnect on the east edge, the translation agent, the descriptor owner and APB on the north edge, and clock, reset and test on the south edge.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout with the installed tools.
+``make views`` writes every view from the final layout, each in an OpenROAD session of its own, into ``build/flow/views``. The Makefile builds them from a clean checkout with the installed tools.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 18 24 58
 
    * - view
+     - file
      - use
    * - GDS
+     - ``rma.gds``
      - layout of the routed block, for chip assembly and DRC
    * - LEF
+     - ``rma.lef``
      - abstract with the outline, pin shapes and layers, and the blockages on M1 to M9
    * - Liberty
-     - timing model of the block's ports, including the clock insertion delay at ``clk``
+     - ``rma_slow.lib``, ``rma_typical.lib``, ``rma_fast.lib``
+     - timing models of the block's ports at SS, TT and FF, including the clock insertion delay at ``clk``
    * - netlist
-     - final Verilog netlist, with scan inserted, for chip simulation and equivalence
+     - ``rma.v``
+     - final Verilog netlist without taps and fill, with scan inserted, for chip simulation and equivalence
    * - SPEF
-     - parasitics of the routed block
+     - ``rma.spef``
+     - parasitics of the routed block, one file for every corner since the kit has one set of extraction rules
    * - SDC
-     - constraints for the modes func, shift, capture and mbist
+     - ``rma_func.sdc``, ``rma_shift.sdc``, ``rma_capture.sdc``, ``rma_mbist.sdc``
+     - stand-alone constraints of each mode, with the port budgets as plain numbers (see Port budgets)
+   * - pin order
+     - ``rma_pins.csv``
+     - every signal pin with its edge, order, direction, layer and centre (see Pin order)
 
 The outline, pin positions and layers of the LEF are the ones to use. The notes below give the intent that the LEF implements.
 
-Pin order and sides
--------------------
+Pin order
+---------
 
-Each bus runs in ascending bit order. On the west and east edges the pins run from south to north on M4, and on the north and south edges from west to east on M5.
+Every signal pin sits on the die edge of its interface. Pins are on M4 on the west and east edges and on M5 on the north and south edges, each bus in ascending bit order. Along the west and east edges the order counts from south to north, and along the north and south edges from west to east. ``make views`` writes every pin of the final layout to ``rma_pins.csv`` among the hand-off views, with its edge, its place in that order, its direction, its layer and its centre in um from the die's south-west corner. The CSV is the reference. The table below groups it by interface as run R2 placed it (die 445.4 x 102.1 um). The pin placement script fixes the order, and the positions follow from the outline and the macro columns, so they hold as long as the floorplan does.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 30 60
+   :widths: 9 33 10 24 12
 
    * - edge
-     - position
      - pins in order
+     - order
+     - span of the centres (um)
+     - pitch (um)
    * - west
-     - south half
      - ``lnk_req_valid``, ``lnk_req_sop``, ``lnk_req_eop``, ``lnk_req_data[0]`` to ``[255]``, ``lnk_req_credit``
+     - 1 to 260
+     - y 2.076 to 50.940
+     - 0.192 or 0.144
    * - west
-     - north half
      - ``lnk_rsp_valid``, ``lnk_rsp_sop``, ``lnk_rsp_eop``, ``lnk_rsp_data[0]`` to ``[255]``, ``lnk_rsp_credit``
+     - 261 to 520
+     - y 51.132 to 99.948
+     - 0.192 or 0.144
    * - east
-     - south half
      - ``mem_req_valid``, ``mem_req_sop``, ``mem_req_eop``, ``mem_req_data[0]`` to ``[255]``, ``mem_req_credit``
+     - 1 to 260
+     - y 2.076 to 50.940
+     - 0.192 or 0.144
    * - east
-     - north half
      - ``mem_rsp_valid``, ``mem_rsp_sop``, ``mem_rsp_eop``, ``mem_rsp_data[0]`` to ``[255]``, ``mem_rsp_credit``
+     - 261 to 520
+     - y 51.132 to 99.948
+     - 0.192 or 0.144
    * - north
-     - over the cache macros
-     - ``fill_valid``, ``fill_last``, ``fill_data[0]`` to ``[127]``, ``fill_credit``, ``miss_valid``, ``miss_data[0]`` to ``[63]``, ``miss_credit``
+     - ``fill_valid``, ``fill_last``, ``fill_data[0]`` to ``[127]``, ``fill_credit``
+     - 1 to 131
+     - x 32.556 to 127.356
+     - 0.72 or 0.768
    * - north
-     - 50 um about the middle
+     - ``miss_valid``, ``miss_data[0]`` to ``[63]``, ``miss_credit``
+     - 132 to 197
+     - x 128.076 to 175.500
+     - 0.72 or 0.768
+   * - north
      - ``apb_pclk``, ``apb_presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0]`` to ``[11]``, ``apb_pwdata[0]`` to ``[31]``, ``apb_prdata[0]`` to ``[31]``, ``apb_pready``, ``apb_pslverr``
+     - 198 to 280
+     - x 198.012 to 247.404
+     - 0.576 or 0.624
    * - north
-     - from the payload buffer's east edge to 35 um from the east edge
-     - ``rvk_valid``, ``rvk_data[0]`` to ``[63]``, ``rvk_credit``, ``rvk_ack_valid``, ``rvk_ack_data[0]`` to ``[63]``, ``rvk_ack_credit``
+     - ``rvk_valid``, ``rvk_data[0]`` to ``[63]``, ``rvk_credit``
+     - 281 to 346
+     - x 287.196 to 348.108
+     - 0.912 or 0.96
+   * - north
+     - ``rvk_ack_valid``, ``rvk_ack_data[0]`` to ``[63]``, ``rvk_ack_credit``
+     - 347 to 412
+     - x 349.020 to 409.932
+     - 0.912 or 0.96
    * - south
-     - middle, 2 um
-     - ``clk``, ``rst_n``
+     - ``scan_in[i]`` then ``scan_out[i]``, for i from 0 to 7
+     - 1 to 16
+     - pair i at about x 13.7 + 27.84 i
+     - 0.48 to 0.53 in a pair
    * - south
-     - 4 um west of the middle
      - ``tap_tck``, ``tap_trst_n``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``
+     - 17 to 21
+     - x 218.076 to 221.292
+     - about 0.8
    * - south
-     - 4 um east of the middle
+     - ``clk``, ``rst_n``
+     - 22, 23
+     - x 222.204, 223.212
+     -
+   * - south
      - ``scan_en``, ``test_mode``
+     - 24, 25
+     - x 224.700, 226.716
+     -
    * - south
-     - i-th sixteenth of the edge
-     - ``scan_in[i]``, ``scan_out[i]``
+     - ``scan_in[i]`` then ``scan_out[i]``, for i from 8 to 15
+     - 26 to 41
+     - pair i at about x 13.7 + 27.84 i
+     - 0.48 to 0.53 in a pair
 
-The west and east edges carry 520 pins each, the north edge 412 and the south edge 41. The port budgets that the neighbours must meet are in the interface specification, section Port timing.
-
-Bump lattice
-------------
-
-The power grid is built for an assumed chip bump lattice, and a chip that differs needs a new grid.
-
-- Bump sites form a 50 um square array with VDD and VSS in a checkerboard.
-- Rows lie at 25 and 75 um from the die's south edge, and columns at 25 um from its west edge and every 50 um after that, 2 rows of 9.
-- The site at (25, 25) um is VDD, and the net alternates along each row and each column.
-- The block's M8 and M9 straps of both nets alternate at a 5 um pair pitch over the whole core, and each 16 um pad lands on three straps of its own net on each layer.
-
-The block takes the whole IR limit (3% at 1.25 times the power, 2.4% at 1x) from its bump pads to its cells. A chip that puts a grid of its own between the bumps and the block must share the limit out between the levels, because their drops add.
+The west and east edges carry 520 pins each, the north edge 412 and the south edge 41. Where the pitch has two values, the pins are spread evenly and each centre is moved to the nearest routing track.
 
 Integration rules
 -----------------
@@ -100,36 +137,208 @@ The block's outcomes hold only when its neighbours keep the rules in the interfa
 - The memory side never interleaves response packets and is reset or drained with ``rst_n``.
 - An ``rst_n`` follows every MBIST run before traffic resumes.
 
-Clocks and resets
------------------
+Clocks
+------
+
+The block has three clocks, each with its own tree from its pin. They are asynchronous to each other, and every crossing between them goes through a two-flop synchronizer or a synchronized handshake (specification, section Clocks and resets). The SDC bounds each crossing to one ``clk`` period for setup and checks no hold on it, except between ``clk`` and ``apb_pclk`` in shift, where both come from the scan clock and are timed as synchronous.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 62
+   :widths: 14 16 22 24 24
 
    * - pin
-     - provide
-     - notes
+     - func, capture, mbist
+     - shift
+     - tree
+     - mean arrival at the registers, SS / TT / FF
    * - ``clk``
-     - 1.125 GHz
-     - Root of the block's tree at the south-middle pin. Every channel on the west, east and north edges is synchronous to it, so the neighbours use the same clock, balanced to the insertion delay in the Liberty model.
+     - 889 ps (1.125 GHz)
+     - 10 ns, from the scan clock
+     - trunk on M6 and M7 from the south-middle pin, eight taps
+     - 432.9 / 334.8 / 279.1 ps
    * - ``apb_pclk``
-     - 200 MHz
-     - asynchronous to ``clk``
+     - 5 ns (200 MHz)
+     - 10 ns, from the scan clock
+     - local tree at the APB registers, delayed to ``clk``'s insertion
+     - 258.9 / 196.9 / 162.3 ps
    * - ``tap_tck``
-     - 50 MHz
-     - asynchronous to both, may be stopped
-   * - ``rst_n``
-     - active low
-     - at least 32 ``clk`` cycles with ``clk`` and ``apb_pclk`` running
-   * - ``apb_presetn``
-     - active low
-     - at least 8 ``apb_pclk`` cycles with both clocks running
-   * - ``tap_trst_n``
-     - active low
-     - at least 10 ns, asynchronous, with ``tap_tms`` at 1 while it rises
+     - 20 ns (50 MHz), may be stopped
+     - 20 ns
+     - local tree at the TAP
+     - 131.7 / 102.2 / 85.6 ps
 
-All three resets are asserted at power-up. What each does alone is in the interface specification, section Resets.
+The arrivals are run R2's, as sign-off measured them with 5% early and late derates and the mean taken midway between the two. At SS the ``clk`` registers see the edge between 385.2 and 486.6 ps after the pin. In R2 ``apb_pclk`` still arrived 174 ps ahead of ``clk``. The flow now delays it to ``clk``'s insertion, and runs R3 and R4 put the two means within 8 ps of each other. The Liberty models carry the insertion delay in their arcs.
+
+Every channel on the west, east and north edges is synchronous to ``clk``. The port budgets below count from the block's mean arrival, so a neighbour whose registers on these channels are clocked earlier or later than that gains or loses the difference from its budget. In shift the tester drives ``clk`` and ``apb_pclk`` from one scan clock. The chains cross between the two trees only through lockup latches, and the handshake synchronizers see the difference between the trees as skew, so the chip must deliver both pins from one source with matched delay in shift.
+
+Resets
+------
+
+Each domain has its own active-low reset. ``rst_n`` and ``apb_presetn`` take effect at once and are released through a two-flop synchronizer in their clock, and ``tap_trst_n`` clears the TAP asynchronously, as IEEE 1149.1 requires with TCK stopped. While a domain is in reset its ports send nothing, return no credit and drop what arrives. All three are asserted at power-up, they may overlap in any way, and each must last at least its own minimum length:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - pin
+     - minimum length
+     - conditions
+   * - ``rst_n``
+     - 32 ``clk`` cycles (28.4 ns)
+     - ``clk`` and ``apb_pclk`` running. The neighbours on every ``clk`` channel clear their side of it meanwhile, and the memory side is reset or drained with it.
+   * - ``apb_presetn``
+     - 8 ``apb_pclk`` cycles (40 ns)
+     - ``apb_pclk`` and ``clk`` running
+   * - ``tap_trst_n``
+     - 10 ns
+     - asynchronous, ``tap_tck`` may be stopped, ``tap_tms`` held at 1 while it rises
+
+The interface specification, section Resets, derives these lengths and gives what each reset does alone. ``rst_n`` is timed as an input synchronous to ``clk`` with the test pins' budget, and ``apb_presetn`` as an APB input.
+
+Credits start by a fixed rule after ``rst_n``, because the block and each neighbour synchronize the release on their own (interface specification, section Credit start rule). Count the rising edges of ``clk`` from the first one at which ``rst_n`` is high, which is edge 1.
+
+- The block's internal reset ends at edge 2 or 3, and from then on it counts credits and accepts flits.
+- The block sends its first initial credit no earlier than the cycle after edge 17.
+- A neighbour counts the block's grants from edge 16 at the latest, and grants nothing to the block before edge 17.
+
+Port budgets
+------------
+
+The external delay of a port is the share of its clock period taken outside the block. It counts from the mean arrival of the port's clock at the block's registers, not from the clock pin, so a neighbour register clocked at that arrival has the full budget. Inputs are driven by a BUFx4_ASAP7_75t_L and outputs see 5 fF. The minimum external delay is 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 20 14 20
+
+   * - ports
+     - clock
+     - func, capture, mbist
+     - shift
+     - hand-off SDC in func, input and output ``-max`` (ps)
+   * - ``lnk_*`` (west)
+     - ``clk``
+     - 400 ps
+     - 4 ns
+     - 865.02, -65.02
+   * - ``mem_*`` (east)
+     - ``clk``
+     - 355 ps
+     - 4 ns
+     - 820.02, -110.02
+   * - ``fill_*``, ``miss_*``, ``rvk_*`` (north)
+     - ``clk``
+     - 445 ps
+     - 4 ns
+     - 910.02, -20.02
+   * - ``apb_*`` (north)
+     - ``apb_pclk``
+     - 2 ns (40%)
+     - 4 ns
+     - 2277.91, 1722.09
+   * - ``tap_tms``, ``tap_tdi``, ``tap_tdo`` (south)
+     - ``tap_tck``
+     - 10 ns (50%)
+     - 10 ns
+     - 10141.15, 9852.57
+   * - ``scan_*``, ``test_mode``, ``rst_n`` (south)
+     - ``clk``
+     - 444.5 ps (50%)
+     - 4 ns
+     - 909.52, -20.52
+
+``tap_tdo`` is launched on the falling edge of ``tap_tck`` and its budget counts from that edge. ``tap_trst_n`` is asynchronous and is bounded to half a ``tap_tck`` period from the pin.
+
+The flow's constraints find the register nearest the mean arrival on the layout and count each budget from its clock pin. The hand-off SDC of each mode (``rma_func.sdc``, ``rma_shift.sdc``, ``rma_capture.sdc`` and ``rma_mbist.sdc``) stands alone instead, with that register's arrival added to each input delay and taken from each output delay as a plain number. A ``-max`` delay carries the late arrival at SS and a ``-min`` delay the early arrival at FF, so the file gives setup at SS and hold at FF exactly as sign-off times them. The last column above is run R2's, where ``clk`` reaches the reference register 465.02 ps late at SS and 258.03 ps early at FF. A ``-min`` delay is therefore 258.03 ps on a ``clk`` input and -258.03 ps on a ``clk`` output. At TT, or for setup at FF and hold at SS, the port paths of the hand-off SDC are off by the change in arrival between corners, and the Liberty model of that corner is the view to use.
+
+``make check-handoff-sdc`` reads each mode's SDC alone in a fresh OpenSTA session on the hand-off netlist and SPEF, and compares the worst slack and the slack at every port, setup at SS and hold at FF, with what the flow's own constraints give on the same layout. It fails on a difference over 0.5 ps or on any message while the SDC is read, an unmatched object above all. One difference is expected and is reported without failing. Where a crossing bounded by ``set_max_delay -ignore_clock_latency`` ends at an output, the flow's budget leaves the clock arrival out and the plain number keeps it. On R2 this affects only the ``apb_pclk`` registers that end a scan chain at ``scan_out``, whose timing against ``clk`` has no meaning outside shift. ``make check-handoff-sdc-case`` raises the west inputs' ``clk`` arrival by 30 ps in a copy of the func SDC (tests/cases/handoff_sdc_late_arrival.tcl), and the check must fail on exactly those 260 ports. On R2 it does, while the worst slack stays at -69.53 ps.
+
+We ran ``make views check-handoff`` on R2's layout. Every mode passes, the port slacks agree to 0.00 ps in setup and 0.01 ps in hold, and the worst slacks are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - mode
+     - setup at SS, sign-off (ps)
+     - flow's SDC
+     - hand-off SDC
+     - hold at FF, sign-off (ps)
+     - flow's SDC
+     - hand-off SDC
+   * - func
+     - -69.53
+     - -69.53
+     - -69.53
+     - -18.63
+     - -18.63
+     - -18.63
+   * - shift
+     - 4636.52
+     - 4638.75
+     - 4638.75
+     - -115.43
+     - -115.43
+     - -115.43
+   * - capture
+     - -69.53
+     - -69.53
+     - -69.53
+     - -18.63
+     - -18.63
+     - -18.63
+   * - mbist
+     - -69.53
+     - -69.53
+     - -69.53
+     - -18.63
+     - -18.63
+     - -18.63
+
+The flow's figures match sign-off's except in shift setup, 2.2 ps apart at 4.6 ns of slack. Sign-off times its own extraction and its own copies of the sequential libraries, and we have not traced the difference.
+
+Power
+-----
+
+The power grid is built for an assumed chip bump lattice, and a chip that differs needs a new grid.
+
+- Bump sites form a 50 um square array with VDD and VSS in a checkerboard.
+- Rows lie at 25 and 75 um from the die's south edge, and columns at 25 um from its west edge and every 50 um after that, 2 rows of 9.
+- The site at (25, 25) um is VDD, and the net alternates along each row and each column.
+- The block's M8 and M9 straps of both nets alternate at a 5 um pair pitch over the whole core, and each 16 um pad lands on three straps of its own net on each layer.
+
+The power below is run R2's. Every macro counts at the specification's figure as if accessed every cycle (3.0 mW for a 256x128 or 64x256 macro, 1.2 mW for a 256x32), because the fakeram views carry only a placeholder, so every figure that includes the macros is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - case
+     - cells
+     - macros
+     - total
+     - measured by
+   * - workload run (8-flit writes)
+     - 27.2 mW
+     - 23.2 mW
+     - 50.4 mW
+     - sign-off power on R2
+   * - sustained write stream
+     - 24.9 mW
+     - 22.8 mW
+     - 47.7 mW
+     - own IR check on R2's final netlist
+   * - parallel MBIST
+     - 59.9 mW
+     - 22.8 mW
+     - 82.7 mW
+     - own IR check on R2's final netlist
+
+The IR limit is 3% of the supply per rail at 1.25 times the larger case, parallel MBIST, which is 103.4 mW. The block takes all of it from its bump pads to its cells:
+
+- On R2's own grid (M5 straps at 2.7 um) the own check reads 1.57% on VDD and 1.52% on VSS in that case, and sign-off reads 0.71% in the workload run at 1x.
+- The flow's present grid (M5 at 8.1 um with strap pairs in the macro-group channels), rebuilt on R2's layout, reads 2.92% and 2.85%.
+
+A chip that puts a grid of its own between the bumps and the block must share the 3% out between the levels, because their drops add. With the present grid that leaves the chip less than 0.1%, so the chip's bumps must land on the block's M9 straps directly, as the lattice above assumes.
 
 Test access
 -----------
