@@ -18,7 +18,9 @@ model:
 
 -include flow/flow.mk
 -include flow/backend.mk
+-include flow/netsim.mk
 -include flow/power.mk
+-include flow/handoff.mk
 
 clean:
 	rm -rf build/flow build/signoff

@@ -55,16 +55,8 @@ $(eval $(call stage_timing,final/rma_final,RMA_SPEF=$(RMA_FLOW_BUILD)/final/rma_
 timing-backend: $(foreach stage,cts_2_repair route_2_detail eco_1_eco final_rma_final,$(MODES:%=$(FLOW_BUILD)/$(stage)_timing_%.txt))
 
 # HAND-OFF VIEWS
-# Each timing model is written in a session of its own
+# The rules are in flow/handoff.mk; the checks below read the netlist
 VIEWS := $(FLOW_BUILD)/views
-
-$(VIEWS)/rma.v: $(FLOW_BUILD)/final/rma_final.odb $(call stamp,views,flow/views.tcl $(SETUP_FILES) $(MODE_SDC_FILES))
-	set -o pipefail; RMA_VIEW=layout $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views_layout.log
-
-$(VIEWS)/rma_%.lib: $(FLOW_BUILD)/final/rma_final.odb $(call stamp,views,flow/views.tcl $(SETUP_FILES) $(MODE_SDC_FILES))
-	set -o pipefail; RMA_VIEW=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views_$*.log
-
-views: $(VIEWS)/rma.v $(VIEWS)/rma_slow.lib $(VIEWS)/rma_fast.lib $(FLOW_BUILD)/final/rma_final.gds
 
 backend: views timing-backend
 
@@ -88,19 +80,6 @@ check-vt-case:
 	! RMA_LAYOUT=tests/cases/vt_slvt_heavy.def $(OPENROAD) scripts/check_vt.tcl > $(FLOW_BUILD)/logs/check_vt_case.log 2>&1
 	grep -q "^FAIL SLVT on 50.0% of the cells" $(FLOW_BUILD)/logs/check_vt_case.log
 
-scan-shift: $(VIEWS)/rma.v $(FLOW_BUILD)/place/scan_chains.txt
-	$(PYTHON_EXE) scripts/scan_shift.py --netlist $< --chains $(FLOW_BUILD)/place/scan_chains.txt \
-	  --work $(FLOW_BUILD)/scan_shift --jobs $(NUM_CORES)
-
-# The chain that tests/cases cuts short must fail the shift simulation
-scan-shift-case: $(FLOW_BUILD)/final/rma_final.odb $(FLOW_BUILD)/place/scan_chains.txt
-	RMA_LAYOUT=$< RMA_CHAINS=$(FLOW_BUILD)/place/scan_chains.txt RMA_NETLIST=$(FLOW_BUILD)/scan_shift_case.v \
-	  $(OPENROAD) tests/cases/scan_chain_cut.tcl
-	! $(PYTHON_EXE) scripts/scan_shift.py --netlist $(FLOW_BUILD)/scan_shift_case.v \
-	  --chains $(FLOW_BUILD)/place/scan_chains.txt --work $(FLOW_BUILD)/scan_shift_case --jobs $(NUM_CORES) \
-	  > $(FLOW_BUILD)/logs/scan_shift_case.log
-	grep -q "^SCAN SHIFT FAIL: 1 chains" $(FLOW_BUILD)/logs/scan_shift_case.log
-
 check-backend: check-scan check-scan-case check-vt scan-shift scan-shift-case
 
 # FOUR-STATE RESET CHECK
@@ -123,7 +102,7 @@ reset-xcheck-case: $(FLOW_BUILD)/synth/rma_synth.v
 # sign-off command and the project's own checks. Every check runs even when
 # one before it fails, and the target fails if any did.
 OWN_CHECKS := check-scan check-scan-case check-vt check-vt-case scan-shift scan-shift-case \
-  reset-xcheck reset-xcheck-case ir-check ir-check-case
+  reset-xcheck reset-xcheck-case ir-check ir-check-case check-handoff-sdc check-handoff-sdc-case
 
 signoff-run: views macro-lib $(FLOW_BUILD)/floorplan/rma_sources.toml
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)

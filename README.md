@@ -50,7 +50,7 @@ those of `make test` at commit 3b3f363, which passed from a clean clone in CI.
 | request throughput | >= 0.99 flit/cycle | 1.00 | bench run workload; 3b3f363 `make test`, R2 sign-off |
 | response throughput | >= 0.99 flit/cycle | 1.00 | bench run read_stream; 3b3f363, R2 |
 | hit latency | <= 9 cycles | 9 (largest over all runs, in the model's traces); at most 8 in a write stream with fills | bench runs bursts and latency_traces; 3b3f363, R2 |
-| MBIST run, all macros | < 15,000 cycles | 12,970, on RTL and on R2's final netlist | bench run mbist; 3b3f363, R2 sign-off gatesim |
+| MBIST run, all macros | < 15,000 cycles | 12,970, on RTL and on R2's final netlist; 12,948 in the own netlist test, which also reads back a fault planted in a tag, a descriptor and a payload macro with its address | bench run mbist; 3b3f363, R2 sign-off gatesim; R2 `make mbist-netlist` |
 | standard cells | about 50,000 (ceiling 100,000) | 67,396 synthesized (R2: 66,227), 82,329 routed in R2 (taps and fill aside) | R3/R4 synthesis; R2 |
 | starting utilization | 50% | 50% (core 43,110 um2), 55% after the tree | R2, R3, R4 |
 | outline | about 4.5:1, die at most 45,500 um2 | 445.4 x 102.1 um die, 45,457 um2 (core 441.1 x 97.7 um) | R2, R3, R4 |
@@ -58,7 +58,7 @@ those of `make test` at commit 3b3f363, which passed from a clean clone in CI.
 | signal layers | M1 to M7 | M2 to M7 used; M8 and M9 carry only the grid | R2, R3, R4 |
 | power | (no target) | 50.4 mW in the workload run; own gate-level runs on R2's netlist: write stream 47.7 mW, parallel MBIST 82.7 mW, macros at the specification's figures | R2 sign-off power; own check at 3b3f363 |
 | static IR drop | <= 3% at 1.25 times the larger of the write stream and MBIST | own check on R2's layout (M5 at 2.7 um): MBIST VDD 1.57%, VSS 1.52%, write 0.98%, 1.03%; the flow's grid from R4 on, rebuilt on R2's layout: 2.92% and 2.85%; sign-off at the workload: 0.71% at 1x | own check at 3b3f363 and 5cf6151 on R2's layout; R2 sign-off ir |
-| scan chains | 16, within 2% | 16 of 1,217 to 1,218 flops, 8 lockup latches; a shift through every chain passes | R2 at 578467f, `make check-scan scan-shift` |
+| scan chains | 16, within 2% | 16 of 1,217 to 1,218 flops, 8 lockup latches; a shift through every chain and latch passes, and 32 capture patterns on `clk` and on `apb_pclk` unload the netlist's own next state | R2 at 578467f, `make check-scan scan-shift scan-capture` |
 | routing | no marker | 6,749 router markers after two passes (R2); 1,726 after three (R3, stopped) | R2, R3 |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing, drc, lvs, slack, clocks and electrical fail, and record has no row yet, each in signoff/pending | R2 at 578467f |
 
@@ -97,7 +97,9 @@ copied here.
 
 The project's own checks, each with a failing case in tests/cases: `check-scan` (16 chains within 2%,
 lockup latches, no chain ending on a synchronizer's first stage), `check-vt` (SLVT share),
-`scan-shift` (a shift simulation through every chain of the final netlist), `reset-xcheck` (a four-state
+`scan-shift` (a shift simulation through every chain of the final netlist), `scan-capture` (one capture on each
+scanned clock, unloaded and compared with a direct load and capture of the same netlist), `mbist-netlist`
+(MBIST through the TAP on the final netlist, clean and with a fault in one macro of each kind), `reset-xcheck` (a four-state
 Icarus run in which no control output is unknown after reset), `ir-check` (static IR drop at 1.25 times the
 larger of the write stream and parallel MBIST) and `check-floorplan`. The SDC sets no clock-path slew
 limit, so no own clock-slew check is needed.
