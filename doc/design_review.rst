@@ -24,7 +24,7 @@ First review
      - A fill evicts region A from way 2 of set 5 while write Q to A is in E3, which marks Q stale. The revocation of A then misses and snapshots only the table. Q takes its entry a cycle later without a snapshot, and the acknowledge leaves before Q's write reaches memory.
      - high
      - Requests in E3 to E6 carry slot, stale and snapshot bits like table entries and keep their snapshot in the entry they allocate. The acknowledge waits for the table and the pipeline.
-     - |pipeline-model|, |revocation|
+     - |pipeline-model|, |revocation|, |stalls| (an eviction of the slot of a request held at each stage of a stalled pipeline, then a revocation of the evicted region)
    * - R3
      - A fill of (R, 5) waits for the port. The revocation of R goes first, misses and is acknowledged with generation 6. The fill then installs (R, 5), and a request with key (R, 5) hits and is forwarded. A fill still on the wires does the same.
      - high

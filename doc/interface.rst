@@ -306,6 +306,7 @@ Each of the eight channels (``lnk_req_``, ``lnk_rsp_``, ``mem_req_``, ``mem_rsp_
 - A sender asserts ``valid`` only with a credit in hand. A flit sent without a credit is a protocol error and its outcome is undefined.
 - The block's credit counters hold up to 63. A neighbour never has more than 63 credits granted to the block and not yet used.
 - The time from a freed entry to its credit pulse is not specified. A receiver never returns more credits than it granted and received flits for.
+- On ``mem_req_`` a flit that waits in the block only for a credit is at the east pins in the third cycle after the cycle in which the credit pulse is at the pins.
 
 The block grants these initial credits after ``rst_n``, one pulse a cycle on each channel, all four channels together:
 
@@ -644,7 +645,7 @@ The cases below are every place where two requests or operations can meet on one
    * - a header and a fill or revocation wanting the cache port in one cycle
      - The header has the port, within the bound in Cache contents.
    * - a NACK and a response packet on ``lnk_rsp_``
-     - A NACK is never placed inside a response packet. Between packets the order of NACKs and response packets is free, so responses of different requests can leave in any order.
+     - A NACK is never placed inside a response packet. When NACKs and response packets both wait between packets they take turns, so neither kind leaves twice in a row while the other waits. Which goes first is free, and response packets of different requests can leave in any order.
    * - two requests to the same memory address
      - The block forwards requests on ``mem_req_`` in the order their headers arrived, less those NACKed. It does not order memory accesses, and responses may come back in any order the memory side chooses.
    * - a miss notice that finds its FIFO full

@@ -191,3 +191,11 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/fill_start_owed_off.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/config_request_pulse.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/e3_eviction_not_marked.patch"
+fails = "bench"

@@ -1871,12 +1871,177 @@ module rma_tb;
     env.north.auto_fill = 1'b1;
   endtask
 
+  // STALLS ON MEMORY CREDITS
+  int unsigned stall_reads = 0;
+
+  // A set that no region of the directory uses
+  function automatic int unused_set();
+    bit taken [256];
+    foreach (env.north.directory[region])
+      taken[region[7:0]] = 1'b1;
+    for (int set_index = 255; set_index >= 0; set_index--) begin
+      if (!taken[set_index])
+        return set_index;
+    end
+    fail("bench: every set holds a region");
+    return 0;
+  endfunction
+
+  // Memory credits are held back until the block has spent all it holds
+  task automatic spend_memory_credits(region_entry filler);
+    env.memory.request_credits.hold = 1'b1;
+    while (env.memory.request_credits.outstanding > 0) begin
+      for (int i = 0; i < env.memory.request_credits.outstanding; i++) begin
+        env.link.push(make_item(OPCODE_READ, filler.key(), filler.base + 64'(32 * (stall_reads % 4096)), 16'd32, -1, 0));
+        stall_reads++;
+      end
+      wait_until_sent(2000);
+      wait_cycles(20);
+    end
+  endtask
+
+  // Two READs without a credit then hold the dispatch head and its spare, and the pipeline stalls
+  task automatic stall_on_memory_credits(region_entry filler);
+    spend_memory_credits(filler);
+    for (int i = 0; i < 2; i++) begin
+      env.link.push(make_item(OPCODE_READ, filler.key(), filler.base + 64'(32 * (stall_reads % 4096)), 16'd32, -1, 0));
+      stall_reads++;
+    end
+  endtask
+
+  // AN EVICTION OF THE SLOT OF A REQUEST HELD IN THE STALLED PIPELINE
+  // The request hits way 0, refills of ways 1 and 2 follow, and the third fill then evicts way 0. The
+  // request read the set before the eviction, so a revocation of the evicted region misses and must
+  // still wait for it. The request's place in the stalled pipeline moves back one stage a round.
+  task automatic evict_held_request(region_entry filler);
+    int forwarded;
+    forwarded = 0;
+    for (int round = 0; round < 6; round++) begin
+      region_entry ways [$];
+      region_entry intruder;
+      link_item    item;
+      int          set_index;
+      set_index = unused_set();
+      for (int way = 0; way < 4; way++)
+        ways.push_back(random_region(set_index));
+      intruder = random_region(set_index);
+      install(ways);
+      stall_on_memory_credits(filler);
+      item = make_item(OPCODE_READ, ways[0].key(), ways[0].base, 16'd32, -1, 0);
+      item.gap_before[0] = round;
+      env.link.push(item);
+      wait_cycles(30);
+      env.north.push_fill(ways[1].region);
+      env.north.push_fill(ways[2].region);
+      env.north.push_fill(intruder.region);
+      while (!env.north.idle())
+        @(posedge clk);
+      env.north.revoke(ways[0].region, ways[0].owner, 1'b1);
+      wait_cycles(60);
+      env.memory.request_credits.hold = 1'b0;
+      wait_quiet(20000);
+      if (item.request.outcome == OUTCOME_FORWARD)
+        forwarded++;
+    end
+    if (forwarded == 0)
+      fail("bench: no request held in the stalled pipeline was forwarded, so no eviction met one");
+  endtask
+
+
+  // NACKS AND RESPONSE PACKETS TAKE TURNS
+  // Link credits are held back until the block has none, then three READ responses and four NACKs
+  // gather at the merge. Once credits return, no kind may leave twice in a row while the other waits.
+  task automatic nack_response_turns(region_entry target);
+    string order;
+    int    responses;
+    int    nacks;
+    env.link.response_credits.hold = 1'b1;
+    while (env.link.response_credits.outstanding > 0) begin
+      for (int i = 0; i < env.link.response_credits.outstanding; i++)
+        env.link.push(make_item(OPCODE_READ, stranger_key(), {$urandom, $urandom}, 16'd16, -1, 0));
+      wait_until_sent(2000);
+      wait_cycles(30);
+    end
+    for (int i = 0; i < 3; i++)
+      env.link.push(make_item(OPCODE_READ, target.key(), target.base + 64'(64 * i), 16'd32, -1, 0));
+    for (int i = 0; i < 4; i++)
+      env.link.push(make_item(OPCODE_READ, stranger_key(), {$urandom, $urandom}, 16'd16, -1, 0));
+    wait_cycles(150);
+    env.link.response_credits.hold = 1'b0;
+    order     = "";
+    responses = 3;
+    nacks     = 4;
+    while (responses + nacks > 0) begin
+      @(posedge clk iff (lnk_rsp_valid && lnk_rsp_sop));
+      if (lnk_rsp_data[55:48] == STATUS_OK) begin
+        responses--;
+        order = {order, "R"};
+      end else begin
+        nacks--;
+        order = {order, "N"};
+      end
+      if (order.len() >= 2 && order[order.len() - 1] == order[order.len() - 2] &&
+          ((order[order.len() - 1] == "R" && nacks > 0) || (order[order.len() - 1] == "N" && responses > 0)))
+        fail($sformatf("lnk_rsp_ packets %s: one kind leaves twice in a row while the other waits", order));
+    end
+    wait_quiet(20000);
+  endtask
+
+  // MEMORY REQUEST FLITS PACED BY SINGLE CREDITS
+  // The block holds no memory credit and a WRITE header waits for one. A single credit sends the
+  // header, its payload arrives 40 cycles after it, and single credits then follow 8 cycles apart.
+  // Each credit must bring its flit to the east pins in the third cycle after the pulse.
+  bit     pace_on = 1'b0;
+  longint pace_cycle = 0;
+  longint pace_credits [$];
+  longint pace_flits [$];
+
+  always @(posedge clk) begin
+    pace_cycle++;
+    if (pace_on && mem_req_credit)
+      pace_credits.push_back(pace_cycle);
+    if (pace_on && mem_req_valid)
+      pace_flits.push_back(pace_cycle);
+  end
+
+  task automatic credit_paced_flits(region_entry filler, region_entry target);
+    link_item item;
+    spend_memory_credits(filler);
+    wait_quiet(20000);
+    item = make_item(OPCODE_WRITE, target.key(), target.base, 16'd256, -1, 0);
+    item.gap_before[1] = 40;
+    env.link.push(item);
+    wait_cycles(20);
+    pace_credits.delete();
+    pace_flits.delete();
+    pace_on = 1'b1;
+    for (int i = 0; i < 9; i++) begin
+      @(negedge clk);
+      env.memory.request_credits.hold = 1'b0;
+      @(negedge clk);
+      env.memory.request_credits.hold = 1'b1;
+      wait_cycles((i == 0) ? 70 : 7);
+    end
+    pace_on = 1'b0;
+    if (pace_credits.size() != 9 || pace_flits.size() != 9)
+      fail($sformatf("mem_req_: %0d flits for %0d single credits, expected 9 of each", pace_flits.size(),
+                     pace_credits.size()));
+    foreach (pace_credits[i]) begin
+      if (i < pace_flits.size() && pace_flits[i] != pace_credits[i] + 3)
+        fail($sformatf("mem_req_: flit %0d of a waiting packet %0d cycles after its credit, the specification gives 3",
+                       i, pace_flits[i] - pace_credits[i]));
+    end
+    env.memory.request_credits.hold = 1'b0;
+    wait_quiet(20000);
+  endtask
+
   // STALLS: CREDITS AT ZERO, PAYLOAD BUFFER FULL, TABLE FULL WITH FILLS
   task automatic test_stalls();
     region_entry hot [$];
     region_entry crowded [$];
     region_entry entry;
     region_entry extra;
+    region_entry filler;
     int          forwarded;
     int          stable;
     watchdog_cycles = 60000;
@@ -2001,6 +2166,18 @@ module rma_tb;
       env.memory.latency_min = 4;
       env.memory.latency_max = 30;
     end
+
+    // STALLS ON MEMORY CREDITS WITH FILLS AT THE PORT
+    env.north.auto_fill = 1'b0;
+    filler = new_region(unused_set(), 4'b1111, {$urandom, $urandom}, 40'h10_0000, 8'(random_range(0, 200)));
+    install('{filler});
+    evict_held_request(filler);
+    entry = new_region(unused_set(), 4'b1111, {$urandom, $urandom}, 40'h10_0000, 8'(random_range(0, 200)));
+    install('{entry});
+    for (int round = 0; round < 3; round++)
+      nack_response_turns(entry);
+    credit_paced_flits(filler, entry);
+    env.north.auto_fill = 1'b1;
   endtask
 
   // RESETS
@@ -2063,6 +2240,48 @@ module rma_tb;
     if (pool.size() > 0)
       env.link.push(random_request(pool[random_range(0, pool.size() - 1)], 0, 0));
     config_write(1'($urandom));
+    env.link.push(make_item(OPCODE_READ, stranger_key(), {$urandom, $urandom}, 16'd16, -1, 0));
+  endtask
+
+  // A transfer overtaken by rst_n before its request can pass the clk synchronizer
+  // rst_n falls at the first falling clk edge after the APB edge that completes the write, before any
+  // clk flop can have taken the request. STATUS is read back to back from the write until the release,
+  // and every read must show the transfer's busy bit.
+  task automatic reset_after_write(bit snapshot);
+    bit [31:0] status;
+    bit        error;
+    bit [11:0] address;
+    string     name;
+    int        busy_bit;
+    realtime   written;
+    realtime   released;
+    address  = snapshot ? REG_SNAPSHOT : REG_CONFIG;
+    name     = snapshot ? "SNAPSHOT" : "CONFIG";
+    busy_bit = snapshot ? 1 : 0;
+    written  = 0.0;
+    released = 0.0;
+    wait_status_clear(32'h7, 400);
+    env.scoreboard.notice_mode = NOTICE_EITHER;
+    fork
+      begin
+        @(posedge apb_pclk iff (apb_psel && apb_penable && apb_pwrite && apb_pready));
+        written = $realtime;
+        core_reset(RESET_CORE_CYCLES);
+        released = $realtime;
+      end
+      begin
+        u_apb.write(address, {31'd0, 1'($urandom)}, 1'b0);
+        forever begin
+          u_apb.transfer(1'b0, REG_STATUS, 32'd0, 1'b1, status, error);
+          if (released > 0.0 && u_apb.setup_edge > released)
+            break;
+          if (error || status[busy_bit] !== 1'b1)
+            fail($sformatf("STATUS reads %08h (pslverr %0d) %0.1f ns after a %s write that rst_n overtook, its busy bit must stay set through the reset",
+                           status, error, u_apb.setup_edge - written, name));
+        end
+      end
+    join
+    settle_config(1'b0);
     env.link.push(make_item(OPCODE_READ, stranger_key(), {$urandom, $urandom}, 16'd16, -1, 0));
   endtask
 
@@ -2262,6 +2481,14 @@ module rma_tb;
       wait_quiet(20000);
       check_counters();
     end
+
+    // RST_N IN THE CYCLE AFTER A WRITE, BUSY BIT READ THROUGH THE RESET
+    background_on = 1'b1;
+    for (int round = 0; round < 6; round++)
+      reset_after_write(round % 2);
+    background_on = 1'b0;
+    wait_quiet(20000);
+    check_counters();
   endtask
 
   // TAP: RESET WITH TCK STOPPED, INSTRUCTIONS, TMS RESET

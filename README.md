@@ -79,7 +79,8 @@ the outline stays as frozen.
 
 The project needs the machine's `signoff` command (the project's sign-off), OpenROAD, Yosys with its
 built-in `read_slang`, OpenROAD-flow-scripts (`$FLOW_HOME`, for synthesis and the ASAP7 platform),
-Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), jq, and rumur from Debian's
+OpenSTA (`sta`) and `tclsh` for the hand-off check, Verilator, Icarus Verilog, KLayout with its Python module
+(`$PYTHON_EXE`), jq, and rumur from Debian's
 packages for `make model`. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`; none of its files are
 copied here.
 
@@ -91,7 +92,8 @@ copied here.
 | `make model` | the two rumur models of the revocation protocol and the lookup pipeline (about 8 minutes) |
 | `make synth`, `make floorplan`, `make place` | synthesis, floorplan and placement, each stage saving a database under build/flow |
 | `make cts`, `make global-route`, `make route`, `make eco`, `make finish` | scan stitching and clock tree, global and detailed routing, the ECO stage, fill and GDS |
-| `make views` | the hand-off views in build/flow/views: GDS, abstract LEF, Liberty for each corner, netlist, SPEF, SDC and the pin order |
+| `make views` | the hand-off views in build/flow/views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC by mode and the pin-order CSV |
+| `make check-handoff` | each hand-off SDC read alone in a fresh OpenSTA session on the hand-off netlist and SPEF, against the flow's slacks, and its failing case |
 | `make signoff` | every stage from a clean checkout, the views, `signoff run signoff/rma.toml` and the project's own checks; fails if any fails |
 | `make ci-flow` | the flow checks CI runs on the globally placed design, then `signoff run --early` |
 
@@ -99,7 +101,8 @@ The project's own checks, each with a failing case in tests/cases: `check-scan` 
 lockup latches, no chain ending on a synchronizer's first stage), `check-vt` (SLVT share),
 `scan-shift` (a shift simulation through every chain of the final netlist), `scan-capture` (one capture on each
 scanned clock, unloaded and compared with a direct load and capture of the same netlist), `mbist-netlist`
-(MBIST through the TAP on the final netlist, clean and with a fault in one macro of each kind), `reset-xcheck` (a four-state
+(MBIST through the TAP on the final netlist, clean and with a fault in one macro of each kind), `check-handoff-sdc`
+(each hand-off SDC alone reproduces the flow's slacks of its mode), `reset-xcheck` (a four-state
 Icarus run in which no control output is unknown after reset), `ir-check` (static IR drop at 1.25 times the
 larger of the write stream and parallel MBIST) and `check-floorplan`. The SDC sets no clock-path slew
 limit, so no own clock-slew check is needed.
