@@ -154,6 +154,10 @@ Each sign-off miss stands in signoff/pending with its figure; the run records ha
 - The own IR check's MBIST case is the larger one, because the MBIST lock holds the functional reset, which
   opens every clock gate. With the flow's grid the outstanding-request table is left 3% under the limit in
   power on R2's layout; the check on R4's own layout waits for its route.
-- Mutant survivors that still need sharper bench cases: the NACK turn's reset value, the configuration
-  handshake's request release, the E3 eviction stale match, the payload staging room and the idle start's
-  re-read term. The bar (85% and 70%) is met with 27 of 30 and 18 of 20.
+- Mutants: all 30 of the full draw are caught (one more is equivalent) and 19 of 20 of the control draw
+  (`signoff run --only mutants` at commit 359d0b1). The one survivor, the idle start's re-read term in the
+  cache port, changes no output: the term can be high only in the cycle after an operation used the port,
+  and then either the operation's decision is pending or the fill and revocation control holds no valid
+  operation, so the start condition is 0 either way. This was proved unbounded with SBY (abc pdr) on a copy
+  of the cache port with the fill and revocation control and every other input free; the harness is not
+  kept in the repository.
