@@ -99,8 +99,9 @@ reset-xcheck-case: $(FLOW_BUILD)/synth/rma_synth.v
 
 # SIGN-OFF
 # From a clean checkout: every stage to the GDS, the hand-off views, the
-# sign-off command and the project's own checks. Every check runs even when
-# one before it fails, and the target fails if any did.
+# sign-off command, which adds its figures to runs/signoff.csv, and the
+# project's own checks. Every check runs even when one before it fails, and
+# the target fails if any did.
 OWN_CHECKS := check-scan check-scan-case check-vt check-vt-case scan-shift scan-shift-case \
   reset-xcheck reset-xcheck-case ir-check ir-check-case check-handoff-sdc check-handoff-sdc-case
 
@@ -109,7 +110,7 @@ signoff-run: views macro-lib $(FLOW_BUILD)/floorplan/rma_sources.toml
 
 signoff: views macro-lib $(FLOW_BUILD)/floorplan/rma_sources.toml
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
