@@ -35,9 +35,10 @@ eco: $(FLOW_BUILD)/eco/1_eco.odb
 finish: $(FLOW_BUILD)/final/rma_final.odb
 
 # LAYOUT PICTURE
-# Cells, macros and the M6 and M7 wiring, where the buses cross the macros
+# Cells, macros and the M7 signal wiring. M6 carries most of the buses and
+# covers the whole picture when drawn.
 $(FLOW_BUILD)/final/rma_routed.png: $(FLOW_BUILD)/final/rma_final.odb flow/layout_image.py
-	$(PYTHON_EXE) flow/layout_image.py $(FLOW_BUILD)/final/rma_final.def $@ M6,M7
+	$(PYTHON_EXE) flow/layout_image.py $(FLOW_BUILD)/final/rma_final.def $@ M7
 
 # TIMING BY MODE
 # Setup at the slow corner and hold at the fast one, on placement estimates

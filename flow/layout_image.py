@@ -15,6 +15,9 @@ options.lefdef_config.lef_files = [os.path.join(lef, name + ".lef") for name in 
 options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.cell_outline_layer = "OUTLINE"
+# The grid is drawn only when its own layers are asked for, so that signal
+# wiring on M6 and M7 is not hidden under the straps
+options.lefdef_config.produce_special_routing = any(metal in ("M8", "M9") for metal in metals)
 placed = db.Layout()
 placed.read(layout_def, options)
 top = placed.top_cell()

@@ -132,6 +132,19 @@ with placement or global-route parasitics as the stage column says.
      - 23,890 (with the macros)
      - 55%
 
+   * - R5
+     - 3f644aa, flow 4523677
+     - detailed route, pass 4 of the router kept (pass 5 stopped); finish without ECO repair
+     - -111.1 (extracted)
+     - -2.38
+     - not run
+     - -84.2 (FF, extracted, no ECO repair)
+     - 0
+     - 23,045, 2,586, 1,699, 63 and 8 router markers after passes 0 to 4
+     - 7,388 hold buffers at the tree
+     - 23,930 (with the macros)
+     - 55%
+
 The outline of P1 to P3 and C1 is 446.2 x 102.1 um (core 441.9 x 97.7 um, 4.52:1), and of C2 and R2, on the
 frozen RTL, 445.4 x 102.1 um (core 441.1 x 97.7 um), each set from the synthesized area at 50% utilization. Shift mode (10 ns) has more than 4.9 ns of slack in every run.
 
@@ -145,3 +158,5 @@ Records
 - `R2: first full pass to GDS and sign-off <r2_first_full_pass.rst>`_
 - `E3 and R3: routability, the derived grid and the cache port from flops <r3_routability.rst>`_
 - `R4: channel straps and the table's density screen <r4_density_screen.rst>`_
+- `R5: detailed routing with a database after every pass <r5_route.rst>`_
+- `Scan and MBIST simulation on the final netlist <netlist_test_results.rst>`_

@@ -7,51 +7,53 @@ the memory-side interconnect on its east edge, with an outstanding-request table
 region revoke it safely. It is one flat ASAP7 block, `rma`, at 1.125 GHz (889 ps) with ten fakeram macros,
 full scan, clock gating, an IEEE 1149.1 TAP and memory BIST.
 
-![routed layout, run R2: cells in blue, macros in grey, M6 in brown and M7 in violet](runs/rma_routed.png)
+![routed layout, run R5: cells in blue, macros in grey and M7 signal wiring in violet; the dense M7 at the east end is the outstanding-request table](runs/rma_routed.png)
 
 The design is **not signed off**. Run R2 (RTL of commit 47a6d97, flow of commit 578467f) is the last run
-taken through every stage to a GDS and through the whole `signoff run`: the function, equivalence,
-crossing, structure, placement, grid, power and IR checks pass on its routed layout; routing, DRC and LVS
-fail on the 6,749 markers that two passes of the detailed router left, and timing misses setup by 69.5 ps
-and hold by 18.6 ps. Every miss stands in signoff/pending with its figure and cause.
+whose full `signoff run` is recorded here: the function, equivalence, crossing, structure, placement,
+grid, power and IR checks pass on its routed layout; routing, DRC and LVS fail on the 6,749 markers that
+two passes of the detailed router left, and timing misses setup by 69.5 ps and hold by 18.6 ps. Every
+miss stands in signoff/pending with its figure and cause.
 
 Since R2 the cache port's macro address and the fill start come from flops (review findings A1 and A2,
 commit 3f644aa), the bench covers fills and revocations in a write stream and the functional reset step
 of the production test (A2, A4), the own IR check runs on measured activity (A3), and the flow derives
-the M5 straps from it, pads every cell, delays apb_pclk to clk's insertion for shift and repairs hold
-in the ECO stage on extracted wires. Run R3 on the new RTL cut the router's markers to
-22,866, 2,904 and 1,726 after its first three passes (R2: 34,274 and 6,749 after two), but a pass still
-took about 40 minutes and it was stopped unconverged. Run R4 added the channel straps and a density
-screen over the table; the screen gave the same first pass (22,807 markers) and a slower second, so the
-flow keeps the straps and has dropped the screen. runs/ has the records.
+the M5 straps from it, pads every cell and delays apb_pclk to clk's insertion for shift. Run R5 took the
+new RTL through the flow of commit 4523677 to a GDS: the detailed router came down to 23,045, 2,586,
+1,699, 63 and 8 markers after its first five passes (R2: 34,274 and 6,749 after two), and its database
+after the fifth pass was finished without ECO repair. Two of the eight markers are set by the floorplan
+(stacked tag macros with no gap between them). On the routed wires setup misses by 111.1 ps and hold at
+the fast corner by 84.2 ps, both from a clk spread of 197 ps between the clock gates' groups, which the
+tree does not balance against each other. runs/ has the records.
 
-Closed: the RTL and its bench (every run passes on the RTL; gate-level runs on a final netlist date from
-R2's, before the A1 and A2 change), the protocol models,
-equivalence, clock-domain crossings, the structure of the netlist, scan stitching and the shift through
-every chain, the power grid and sign-off's IR drop, the own IR check on R2's layout, the reset check, the
-SLVT share and the outline. Open: routing convergence and with it DRC and LVS, setup, hold and slew after
-an ECO on a converged route, clock-pin slew on the table's gated clocks, the clock skew (see Open items).
+Closed: the RTL and its bench (every run passes on the RTL; mutants 30 of 30 and 19 of 20), the protocol
+models, equivalence, clock-domain crossings, the structure of the netlist, scan stitching, the shift and
+capture through every chain and MBIST through the TAP on a final netlist, the power grid and sign-off's
+IR drop, the reset check, the SLVT share, the outline and the hand-off views. Open: the last router
+markers and with them DRC and LVS, the clock tree's balance between gate groups and with it setup and
+hold, the ECO repairs on a converged route, and a full sign-off run of the new RTL (see Open items).
 
 ## Targets and results
 
 Run R2 is the RTL of commit 47a6d97 taken through the flow of commit 578467f (`make views
 RMA_DROUTE_PASSES=1 RMA_ECO_REPAIR=0`, the pass count as that commit read it, which ran two router passes)
 and `signoff run signoff/rma.toml -j 10` at the same commit. R3 and R4 are the RTL of commit 3f644aa
-through the flows of commits 8e6d278 and 5cf6151, up to detailed routing; the flow at the head of main is
-R4's without its density screen. Bench figures are
-those of `make test` at commit 3b3f363, which passed from a clean clone in CI.
+through the flows of commits 8e6d278 and 5cf6151, up to detailed routing. R5 is the same RTL through the
+flow of commit 4523677 (`make route` stopped in the router's sixth pass, its database after the fifth kept,
+as `RMA_DROUTE_PASSES=5` gives it, then `make views RMA_ECO_REPAIR=0`). Bench figures are those of
+`make test` at commit 87b4396, which passed from a clean clone in CI.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, func and capture | 889 ps, WNS >= 0 | -69.5 ps (95 and 80 endpoints; TNS -2.40 and -1.97 ns), extracted; -68.0 ps at R4's global route before the ECO | R2 at 578467f, sign-off; R4 at 5cf6151 |
-| hold at the fast corner | >= 0 | -18.6 ps (1,168 endpoints, TNS -7.0 ns) | R2 at 578467f, sign-off |
+| core clock, slow corner, func and capture | 889 ps, WNS >= 0 | -111.1 ps (TNS -2.38 ns) extracted, no ECO repair, from a clk spread of 197 ps; R2: -69.5 ps at sign-off | R5 at 4523677, route stage; R2 at 578467f |
+| hold at the fast corner | >= 0 | -84.2 ps (TNS -14.5 ns) extracted, no ECO repair; R2: -18.6 ps at sign-off after repair at global route | R5 at 4523677, route stage; R2 at 578467f |
 | scan shift at 10 ns | met | setup met; hold -146.6 ps at the handshake synchronizers, 3 endpoints at SS, from apb_pclk 151 ps ahead of clk; R3 and R4 put apb_pclk within 8 ps of clk's mean | R2 at 578467f, sign-off; R3, R4 clock tree |
 | setup and hold uncertainty | 27 ps, 8 ps | in the SDC of every mode | constraints/rma.sdc |
 | request throughput | >= 0.99 flit/cycle | 1.00 | bench run workload; 3b3f363 `make test`, R2 sign-off |
 | response throughput | >= 0.99 flit/cycle | 1.00 | bench run read_stream; 3b3f363, R2 |
 | hit latency | <= 9 cycles | 9 (largest over all runs, in the model's traces); at most 8 in a write stream with fills | bench runs bursts and latency_traces; 3b3f363, R2 |
 | MBIST run, all macros | < 15,000 cycles | 12,970, on RTL and on R2's final netlist; 12,948 in the own netlist test, which also reads back a fault planted in a tag, a descriptor and a payload macro with its address | bench run mbist; 3b3f363, R2 sign-off gatesim; R2 `make mbist-netlist` |
-| standard cells | about 50,000 (ceiling 100,000) | 67,396 synthesized (R2: 66,227), 82,329 routed in R2 (taps and fill aside) | R3/R4 synthesis; R2 |
+| standard cells | about 50,000 (ceiling 100,000) | 67,396 synthesized (R2: 66,227), 83,142 routed (taps and fill aside; R2 82,329) | R5 |
 | starting utilization | 50% | 50% (core 43,110 um2), 55% after the tree | R2, R3, R4 |
 | outline | about 4.5:1, die at most 45,500 um2 | 445.4 x 102.1 um die, 45,457 um2 (core 441.1 x 97.7 um) | R2, R3, R4 |
 | SLVT share | <= 32% of instances | 1.0% in R2; 0.0% at R3's placement | R2 `make check-vt`; R3 |
@@ -59,7 +61,7 @@ those of `make test` at commit 3b3f363, which passed from a clean clone in CI.
 | power | (no target) | 50.4 mW in the workload run; own gate-level runs on R2's netlist: write stream 47.7 mW, parallel MBIST 82.7 mW, macros at the specification's figures | R2 sign-off power; own check at 3b3f363 |
 | static IR drop | <= 3% at 1.25 times the larger of the write stream and MBIST | own check on R2's layout (M5 at 2.7 um): MBIST VDD 1.57%, VSS 1.52%, write 0.98%, 1.03%; the flow's grid from R4 on, rebuilt on R2's layout: 2.92% and 2.85%; sign-off at the workload: 0.71% at 1x | own check at 3b3f363 and 5cf6151 on R2's layout; R2 sign-off ir |
 | scan chains | 16, within 2% | 16 of 1,217 to 1,218 flops, 8 lockup latches; a shift through every chain and latch passes, and 32 capture patterns on `clk` and on `apb_pclk` unload the netlist's own next state | R2 at 578467f, `make check-scan scan-shift scan-capture` |
-| routing | no marker | 6,749 router markers after two passes (R2); 1,726 after three (R3, stopped) | R2, R3 |
+| routing | no marker | 8 router markers after five passes, two of them at stacked tag macros that the floorplan leaves no gap between (R2: 6,749 after two) | R5 at 4523677 |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing, drc, lvs, slack, clocks and electrical fail, and record has no row yet, each in signoff/pending | R2 at 578467f |
 
 Figures that involve a macro rest on the fakeram abstract views, which have typical timing only and a
@@ -129,15 +131,20 @@ are never committed.
 
 Each sign-off miss stands in signoff/pending with its figure; the run records have the detail.
 
-- Routing does not yet converge within a few hours. R3 fell from 22,866 markers to 1,726 in three
-  passes, but each pass took 33 to 55 minutes on 10 threads at up to 41 GB, and the router writes its
-  database only at the end. Most of what is left is M2 end-of-line keep-out. R4's density screen over the
-  table did not help and is out of the flow again; the router's marker map per pass (for example by
-  stepping it with `-single_step_dr`) is the evidence the next placement change needs. With routing open, DRC,
-  LVS, the ECO repairs on extracted wires, the GDS with every database shape, the clock-pin slew on the
-  table's gated clocks and a full sign-off run with `--record` are open too.
-- Timing after the ECO is unmeasured on the new RTL. R2 missed setup by 69.5 ps and hold by 18.6 ps, and
-  shift hold by 146.6 ps from apb_pclk running 151 ps ahead of clk, which the tree now corrects.
+- Routing: R5's router reached 8 markers in five passes (2.7 hours on 13 threads, up to 44.7 GB, so nothing
+  else of size can run beside it; a first attempt was ended by the kernel for memory). Two markers lie
+  where the tag macros of a column stand on one another: the first pin of the upper macro is 0.048 um
+  above the lower one's blockage, the router left both in every pass, and the macro
+  placement needs a gap between stacked macros. The others are spacing and shorts at the M5 straps' stacks in the table. The router now
+  saves its database after every pass, which is how R5's route was kept.
+- Clock tree: the clk spread is 140 ps on placement parasitics and 197 ps on R5's routed wires. The tree
+  builder balances each clock gate's own tree, but the groups behind different gates differ by up to
+  87 ps in mean arrival (the PLRU gates earliest, the counter copy gate latest, runs/r5_route.rst), and
+  the branch balance only matches each region's gated and plain means. Setup (-111.1 ps, launch 149 ps
+  later than capture on the worst path) and hold (-84.2 ps) both follow from it; the next tree balances
+  the gate groups against each other before any ECO.
+- The ECO stage has not run on a routed database of the new RTL. With hold at -84.2 ps it would add some
+  thousands of buffers and an hour of routing, so it waits for the balanced tree.
 - The ECO stage repairs on the functional constraints only. A second `read_sdc` adds to the constraints in
   force, so shift cannot follow function in one session; shift read first gave sign-off's -146.6 ps on
   R2's database and 63 hold buffers mended it, but the functional repair after it stopped on one of their
@@ -148,9 +155,6 @@ Each sign-off miss stands in signoff/pending with its figure; the run records ha
   A trial of the stage's repairs on R2's routed database (without its reroute) left setup at +0.1 ps,
   hold at +5.0 ps and 23 slew misses by the flow's own count (36 before; sign-off counted 322 pins on R2)
   after 43 slew buffers and 1,475 hold buffers.
-- The clock tree's spread at the slow corner is 111 ps in R4 (140 ps in R3, 99 ps in R2), set by the
-  counter snapshot registers behind their gate (late) and single PLRU and table groups (early). Hold
-  buffers at the tree: 6,695 in R4 against 6,011 in R2. Neither is yet lower than in R2.
 - The own IR check's MBIST case is the larger one, because the MBIST lock holds the functional reset, which
   opens every clock gate. With the flow's grid the outstanding-request table is left 3% under the limit in
   power on R2's layout; the check on R4's own layout waits for its route.
