@@ -5,8 +5,8 @@ read_verilog $build/synth/rma_synth.v
 link_design rma
 
 # OUTLINE
-# The core holds the macros and the cells at 50% utilization, with every
-# DFFHQN counted at the area of the SDFH that replaces it before placement.
+# Cells are counted with every DFFHQN at the area of the SDFH that replaces
+# it before placement, for the utilization that the frozen core reaches.
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -24,18 +24,20 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-set utilization 0.50
-set aspect 4.5
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# The outline is frozen at RTL freeze (commit 47a6d97), whose synthesis set
+# the core at 50% utilization and 4.5:1: 441.07 x 97.74 um. Later RTL keeps
+# it. Sized from the grown synthesis of commit 3f644aa, runs R3 to R5 had a
+# die of 45,642 um2, over the frozen 45,500.
+set core_width 441.072
+set core_height 97.74
 
-# Rows come in pairs and the core's corner sits on the M4 track grid (2.16 um),
-# so the macros' M4 pins land on tracks.
-set row_pair 0.54
-set site_width 0.054
+# The core's corner sits on the M4 track grid (2.16 um), so the macros' M4
+# pins land on tracks
 set margin 2.16
-set core_height [expr {$row_pair * round(sqrt($core_area / $aspect) / $row_pair)}]
+set core_area [expr {$core_width * $core_height}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
 
-# The descriptor macros span the strip; a band of rows stays free above them
+# The descriptor macros span the strip; a band of rows must stay free above them
 set tallest 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -43,14 +45,14 @@ foreach inst [$block getInsts] {
   }
 }
 set band_above_macros 8.0
-set lowest [expr {$row_pair * ceil(($tallest + $band_above_macros) / $row_pair)}]
-set core_height [expr {max($core_height, $lowest)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+if {$core_height < $tallest + $band_above_macros} {
+  error "the frozen core leaves no band of rows above the macros"
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
-puts [format "cells %.0f um2, macros %.0f um2, core %.0f um2: %.2f x %.2f um" \
-  $cell_area $macro_area $core_area $core_width $core_height]
+puts [format "cells %.0f um2, macros %.0f um2, core %.0f um2: %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_area $core_width $core_height [expr {100 * $utilization}]]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \

@@ -138,3 +138,82 @@ placement parasitics to 197 ps on the routed wires. The ECO stage was passed thr
 (``RMA_ECO_REPAIR=0``): its hold repair would have added some thousands of buffers and a second
 detailed route of about an hour, which the session could not hold together with a full sign-off run.
 
+
+Trial: balancing the gate groups
+--------------------------------
+
+On R5's placement (its own build folder, the tree stage alone on 4 threads) the tree stage was given one
+more step after the tree builder: every clock gate whose registers arrived more than half a buffer ahead
+of the latest gate's group took a BUFx4 at its clock input, one a round, for six rounds. Each round the
+latest group moved later too, because a group just beyond half a step took a whole step and overtook it:
+
+.. code-block:: text
+
+   gate groups: 381, mean arrivals 349.4 to 487.0
+   gate groups: 381, mean arrivals 469.6 to 541.9        (after five rounds)
+   delay buffers at clock gate inputs: 2046
+   clk at slow: 18978 registers, arrival 495.8 to 616.6, mean 545.6      (R5: 349.6 to 490.0, mean 427.5)
+   [INFO RSZ-0046] Found 2848 endpoints with hold violations.           (R5: 2,908)
+
+The spread fell only from 140 ps to 121 ps for 2,102 more buffers and 118 ps more insertion, and hold
+repair faced almost as many endpoints, so the spread inside each group, not between the groups, carries
+most of the skew. The step was not taken into the flow. The trial's stage also ran once in R5's own
+build folder through a make parse while the script was edited, and R5's tree database was written again
+from the flow's own script afterwards (same arrivals, 7,388 hold buffers), so the routed database and
+everything after it are R5's as recorded.
+
+Sign-off
+--------
+
+``signoff run signoff/rma.toml -j 10 --record`` on R5's final database (GDS, views and the bump sources
+from make, run time 62 minutes) wrote runs/signoff.csv and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rma (not signed off): 23 passed; failed: drc, slack, goals, record; open: routing, lvs,
+   clocks, electrical; not applicable: frozen, antenna, levels
+
+drc, slack and record failed only on pending rows that no longer cover a miss, which then came out:
+``drc`` found no class of error beyond a stock block's (131,795 markers of the stock classes, none other;
+R2 had V1.M2.EN.2 17,396, M3.S.6 1,122, M2.S.6 179 and more), the shift output hold at ``scan_out`` is met,
+and the run recorded its figures. The misses left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - R2 (sign-off)
+     - R5 (sign-off)
+   * - routing
+     - 6,749 router markers
+     - 7 markers, two shorts to VDD
+   * - lvs
+     - 244 shorts
+     - 1 short
+   * - drc
+     - V1.M2.EN.2 17,396, M3.S.6 1,122 and more
+     - stock classes only
+   * - setup, SS
+     - -69.5 ps, 95 endpoints
+     - -111.1 ps, 116 endpoints
+   * - hold, FF
+     - -18.6 ps, 1,168 endpoints
+     - -84.2 ps, 828 endpoints
+   * - hold in shift, SS
+     - -146.6 ps at the handshake synchronizers
+     - -73.5 ps on scan hops in the table, and -45.9 ps from the counter copy (clk, the latest gate group) to the APB shadow registers; the handshake synchronizers are not among the worst paths
+   * - clock-pin slew, TT
+     - 121 ps, 91 pins
+     - 157.6 ps, 72 pins
+   * - slew, SS
+     - 322 pins, worst 635 ps
+     - 508 pins, worst 860 ps
+   * - goals, die area
+     - 45,457 um2
+     - 45,642 um2 (at most 45,500)
+
+Sign-off's power in the workload run was 50.7 mW (clock 9.8 mW) and its IR drop 0.92%. The die area
+exposes a flow fault: the floorplan stage sizes the outline from the synthesized area, so the 1,169 cells
+of commit 3f644aa grew the core from 441.07 x 97.74 um to 440.53 x 98.28 um in R3 to R5, past the outline
+frozen at RTL freeze. Timing, slew and the clock misses need the tree's balance and an ECO; routing
+needs a gap between stacked macros and a look at the strap stacks in the table.

@@ -9,29 +9,30 @@ full scan, clock gating, an IEEE 1149.1 TAP and memory BIST.
 
 ![routed layout, run R5: cells in blue, macros in grey and M7 signal wiring in violet; the dense M7 at the east end is the outstanding-request table](runs/rma_routed.png)
 
-The design is **not signed off**. Run R2 (RTL of commit 47a6d97, flow of commit 578467f) is the last run
-whose full `signoff run` is recorded here: the function, equivalence, crossing, structure, placement,
-grid, power and IR checks pass on its routed layout; routing, DRC and LVS fail on the 6,749 markers that
-two passes of the detailed router left, and timing misses setup by 69.5 ps and hold by 18.6 ps. Every
-miss stands in signoff/pending with its figure and cause.
+The design is **not signed off**. Run R5 (RTL of commit 3f644aa, flow of commit 4523677) is the last run
+taken to a GDS and through the whole `signoff run`, with `--record`: 23 checks pass, DRC among them (no
+class beyond a stock block's; R2 failed it), and so do function, equivalence, crossings, structure,
+placement, grid, power and IR. Routing (7 markers), LVS (one short), setup (-111.1 ps), hold (-84.2 ps),
+clock-pin slew and port skew, slew and the die area (45,642 um2 against 45,500) fail. Every miss stands in
+signoff/pending with its figure and cause.
 
-Since R2 the cache port's macro address and the fill start come from flops (review findings A1 and A2,
-commit 3f644aa), the bench covers fills and revocations in a write stream and the functional reset step
-of the production test (A2, A4), the own IR check runs on measured activity (A3), and the flow derives
-the M5 straps from it, pads every cell and delays apb_pclk to clk's insertion for shift. Run R5 took the
-new RTL through the flow of commit 4523677 to a GDS: the detailed router came down to 23,045, 2,586,
-1,699, 63 and 8 markers after its first five passes (R2: 34,274 and 6,749 after two), and its database
-after the fifth pass was finished without ECO repair. Two of the eight markers are set by the floorplan
-(stacked tag macros with no gap between them). On the routed wires setup misses by 111.1 ps and hold at
-the fast corner by 84.2 ps, both from a clk spread of 197 ps between the clock gates' groups, which the
-tree does not balance against each other. runs/ has the records.
+Since R2 (RTL of commit 47a6d97) the cache port's macro address and the fill start come from flops
+(review findings A1 and A2, commit 3f644aa), the bench covers fills and revocations in a write stream and
+the functional reset step of the production test (A2, A4), the own IR check runs on measured activity
+(A3), and the flow derives the M5 straps from it, pads every cell, delays apb_pclk to clk's insertion for
+shift and saves the router's database after every pass. In R5 the detailed router came down to 23,045,
+2,586, 1,699, 63 and 8 markers after its first five passes (R2: 34,274 and 6,749 after two), and its
+database after the fifth pass was finished without ECO repair. Two of the markers are set by the
+floorplan (stacked tag macros with no gap between them). Setup and hold both follow from a clk spread of
+197 ps on the routed wires, between and within the clock gates' groups. runs/ has the records.
 
-Closed: the RTL and its bench (every run passes on the RTL; mutants 30 of 30 and 19 of 20), the protocol
-models, equivalence, clock-domain crossings, the structure of the netlist, scan stitching, the shift and
-capture through every chain and MBIST through the TAP on a final netlist, the power grid and sign-off's
-IR drop, the reset check, the SLVT share, the outline and the hand-off views. Open: the last router
-markers and with them DRC and LVS, the clock tree's balance between gate groups and with it setup and
-hold, the ECO repairs on a converged route, and a full sign-off run of the new RTL (see Open items).
+Closed: the RTL and its bench (every run passes on the RTL and on R5's netlists; mutants 30 of 30 and 19
+of 20), the protocol models, equivalence, clock-domain crossings, the structure of the netlist, scan
+stitching, the shift and capture through every chain and MBIST through the TAP on R5's netlist, DRC, the
+power grid, sign-off's IR drop and the own IR check on R5's layout, the reset check, the SLVT share and the
+hand-off views with their SDC check. Open: the last router markers and the LVS short, the clock tree's
+spread and with it setup, hold, port skew and clock-pin slew, the ECO repairs, and the outline, which the
+floorplan stage must hold at its frozen size (see Open items).
 
 ## Targets and results
 
@@ -45,24 +46,24 @@ as `RMA_DROUTE_PASSES=5` gives it, then `make views RMA_ECO_REPAIR=0`). Bench fi
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, func and capture | 889 ps, WNS >= 0 | -111.1 ps (TNS -2.38 ns) extracted, no ECO repair, from a clk spread of 197 ps; R2: -69.5 ps at sign-off | R5 at 4523677, route stage; R2 at 578467f |
-| hold at the fast corner | >= 0 | -84.2 ps (TNS -14.5 ns) extracted, no ECO repair; R2: -18.6 ps at sign-off after repair at global route | R5 at 4523677, route stage; R2 at 578467f |
-| scan shift at 10 ns | met | setup met; hold -146.6 ps at the handshake synchronizers, 3 endpoints at SS, from apb_pclk 151 ps ahead of clk; R3 and R4 put apb_pclk within 8 ps of clk's mean | R2 at 578467f, sign-off; R3, R4 clock tree |
+| core clock, slow corner, func, capture and mbist | 889 ps, WNS >= 0 | -111.1 ps (116 endpoints, TNS -2.38 ns), no ECO repair, from a clk spread of 197 ps on the routed wires; R2: -69.5 ps | R5 at 4523677, sign-off |
+| hold at the fast corner | >= 0 | -84.2 ps (828 endpoints, TNS -10.6 ns), no ECO repair, on scan hops between table entries; R2: -18.6 ps | R5 at 4523677, sign-off |
+| scan shift at 10 ns | met | setup met; hold -73.5 ps at SS on scan hops in the table and -45.9 ps from the counter copy to the APB shadow registers; the handshake synchronizers (R2: -146.6 ps) no longer appear among the worst paths, with apb_pclk 4 ps after clk's mean | R5 at 4523677, sign-off |
 | setup and hold uncertainty | 27 ps, 8 ps | in the SDC of every mode | constraints/rma.sdc |
 | request throughput | >= 0.99 flit/cycle | 1.00 | bench run workload; 3b3f363 `make test`, R2 sign-off |
 | response throughput | >= 0.99 flit/cycle | 1.00 | bench run read_stream; 3b3f363, R2 |
 | hit latency | <= 9 cycles | 9 (largest over all runs, in the model's traces); at most 8 in a write stream with fills | bench runs bursts and latency_traces; 3b3f363, R2 |
-| MBIST run, all macros | < 15,000 cycles | 12,970, on RTL and on R2's final netlist; 12,948 in the own netlist test, which also reads back a fault planted in a tag, a descriptor and a payload macro with its address | bench run mbist; 3b3f363, R2 sign-off gatesim; R2 `make mbist-netlist` |
-| standard cells | about 50,000 (ceiling 100,000) | 67,396 synthesized (R2: 66,227), 83,142 routed (taps and fill aside; R2 82,329) | R5 |
-| starting utilization | 50% | 50% (core 43,110 um2), 55% after the tree | R2, R3, R4 |
-| outline | about 4.5:1, die at most 45,500 um2 | 445.4 x 102.1 um die, 45,457 um2 (core 441.1 x 97.7 um) | R2, R3, R4 |
-| SLVT share | <= 32% of instances | 1.0% in R2; 0.0% at R3's placement | R2 `make check-vt`; R3 |
-| signal layers | M1 to M7 | M2 to M7 used; M8 and M9 carry only the grid | R2, R3, R4 |
-| power | (no target) | 50.4 mW in the workload run; own gate-level runs on R2's netlist: write stream 47.7 mW, parallel MBIST 82.7 mW, macros at the specification's figures | R2 sign-off power; own check at 3b3f363 |
-| static IR drop | <= 3% at 1.25 times the larger of the write stream and MBIST | own check on R2's layout (M5 at 2.7 um): MBIST VDD 1.57%, VSS 1.52%, write 0.98%, 1.03%; the flow's grid from R4 on, rebuilt on R2's layout: 2.92% and 2.85%; sign-off at the workload: 0.71% at 1x | own check at 3b3f363 and 5cf6151 on R2's layout; R2 sign-off ir |
-| scan chains | 16, within 2% | 16 of 1,217 to 1,218 flops, 8 lockup latches; a shift through every chain and latch passes, and 32 capture patterns on `clk` and on `apb_pclk` unload the netlist's own next state | R2 at 578467f, `make check-scan scan-shift scan-capture` |
-| routing | no marker | 8 router markers after five passes, two of them at stacked tag macros that the floorplan leaves no gap between (R2: 6,749 after two) | R5 at 4523677 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing, drc, lvs, slack, clocks and electrical fail, and record has no row yet, each in signoff/pending | R2 at 578467f |
+| MBIST run, all macros | < 15,000 cycles | 12,970 in the bench on RTL and on R5's netlist; 12,948 in the own netlist test through the TAP, which also reads back a fault planted in a tag, a descriptor and a payload macro with its address | R5 sign-off gatesim; R5 `make mbist-netlist` |
+| standard cells | about 50,000 (ceiling 100,000) | 67,386 synthesized (R2: 66,227), 83,142 placed with taps and fill aside (R2: 82,329) | R5 at 4523677, sign-off |
+| starting utilization | 50% | 50% (core 43,110 um2) in R2; 55% routed in R5 | R2, R5 |
+| outline | about 4.5:1, die at most 45,500 um2 | R2: 445.4 x 102.1 um die, 45,457 um2 (core 441.1 x 97.7 um); R3 to R5: 444.9 x 102.6 um, 45,642 um2, over the limit, because the floorplan stage sized the outline from the grown synthesis | R2; R5 at 4523677, sign-off goals |
+| SLVT share | <= 32% of instances | 1.0% in R2; 0.0% at R3's placement; R5 passes `make check-vt` | R2, R3, R5 |
+| signal layers | M1 to M7 | M2 to M7 used; M8 and M9 carry only the grid | R2 to R5 |
+| power | (no target) | 50.7 mW in the workload run (clock 9.8 mW, macros 23.2 mW); own gate-level runs on R2's netlist: write stream 47.7 mW, parallel MBIST 82.7 mW, macros at the specification's figures | R5 sign-off power; own check at 3b3f363 |
+| static IR drop | <= 3% at 1.25 times the larger of the write stream and MBIST | own check on R5's layout and netlist: parallel MBIST (82.7 mW) VDD 2.70%, VSS 2.86%, worst in the table; write stream (47.9 mW) 1.32%, 1.20%; sign-off at the workload: 0.92% at 1x | R5 `make ir-check`; R5 sign-off ir |
+| scan chains | 16, within 2% | 16 of 1,220 to 1,221 flops, 7 lockup latches; a shift through every chain and latch passes, and 32 capture patterns on `clk` and on `apb_pclk` unload the netlist's own next state | R5, `make check-scan scan-shift scan-capture` |
+| routing | no marker | 7 markers in sign-off after five router passes (R2: 6,749 after two), two of them at stacked tag macros that the floorplan leaves no gap between, two shorts to VDD at strap stacks in the table | R5 at 4523677, sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass, DRC among them (stock classes only; R2 failed it); routing, lvs (1 short), slack, clocks, electrical and the die area fail, each in signoff/pending; runs/signoff.csv has the row | R5 at 4523677, `signoff run -j 10 --record` |
 
 Figures that involve a macro rest on the fakeram abstract views, which have typical timing only and a
 placeholder power model, so they are estimates.
@@ -156,8 +157,11 @@ Each sign-off miss stands in signoff/pending with its figure; the run records ha
   hold at +5.0 ps and 23 slew misses by the flow's own count (36 before; sign-off counted 322 pins on R2)
   after 43 slew buffers and 1,475 hold buffers.
 - The own IR check's MBIST case is the larger one, because the MBIST lock holds the functional reset, which
-  opens every clock gate. With the flow's grid the outstanding-request table is left 3% under the limit in
-  power on R2's layout; the check on R4's own layout waits for its route.
+  opens every clock gate. On R5's layout the table reads 2.86% on VSS against 3%, so it has 5% of margin
+  in power; the lever is MBIST clock gating, an RTL change not made.
+- The outline: the floorplan stage sizes the core from the synthesized area, and the 1,169 cells of
+  commit 3f644aa grew it in R3 to R5 to a die of 45,642 um2, past the 45,500 um2 frozen at RTL freeze. The
+  stage must take the frozen core of 441.07 x 97.74 um instead; no run has been made with that yet.
 - Mutants: all 30 of the full draw are caught (one more is equivalent) and 19 of 20 of the control draw
   (`signoff run --only mutants` at commit 359d0b1). The one survivor, the idle start's re-read term in the
   cache port, changes no output: the term can be high only in the cycle after an operation used the port,
