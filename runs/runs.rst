@@ -134,13 +134,13 @@ with placement or global-route parasitics as the stage column says.
 
    * - R5
      - 3f644aa, flow 4523677
-     - detailed route, pass 4 of the router kept (pass 5 stopped); finish without ECO repair
+     - GDS and full sign-off, the route after pass 4 of the router kept (pass 5 stopped), no ECO repair
      - -111.1 (extracted)
      - -2.38
      - not run
      - -84.2 (FF, extracted, no ECO repair)
      - 0
-     - 23,045, 2,586, 1,699, 63 and 8 router markers after passes 0 to 4
+     - 23,045, 2,586, 1,699, 63 and 8 router markers after passes 0 to 4; 7 in sign-off, DRC stock classes only
      - 7,388 hold buffers at the tree
      - 23,930 (with the macros)
      - 55%

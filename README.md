@@ -41,7 +41,8 @@ RMA_DROUTE_PASSES=1 RMA_ECO_REPAIR=0`, the pass count as that commit read it, wh
 and `signoff run signoff/rma.toml -j 10` at the same commit. R3 and R4 are the RTL of commit 3f644aa
 through the flows of commits 8e6d278 and 5cf6151, up to detailed routing. R5 is the same RTL through the
 flow of commit 4523677 (`make route` stopped in the router's sixth pass, its database after the fifth kept,
-as `RMA_DROUTE_PASSES=5` gives it, then `make views RMA_ECO_REPAIR=0`). Bench figures are those of
+as `RMA_DROUTE_PASSES=5` gives it, then `make views RMA_ECO_REPAIR=0`) and `signoff run signoff/rma.toml
+-j 10 --record` at commit 87b4396, whose row is in runs/signoff.csv. Bench figures are those of
 `make test` at commit 87b4396, which passed from a clean clone in CI.
 
 | target | specification | measured | run |
