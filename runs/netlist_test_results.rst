@@ -12,9 +12,11 @@ with the copies marked as up to date, so that nothing upstream was rebuilt:
      -o build/netsim/place/scan_chains.txt -o build/netsim/final/rma_final.odb \
      scan-shift scan-shift-case scan-capture scan-capture-case mbist-netlist mbist-netlist-case
 
-R2's netlist predates commit 3f644aa (registered cache port address and fill start), so every figure here
-must be taken again on the final layout. The same targets run there unchanged, and ``make signoff`` runs
-them among the project's own checks.
+R2's netlist predates commit 3f644aa (registered cache port address and fill start). The same targets ran
+unchanged on run R5's netlist (RTL of commit 3f644aa) and all six passed, each case failing as it should:
+16 chains of 1,220 to 1,221 flops with 7 lockup latches, a capture of 32 patterns through 18,969 ``clk``
+flops and 561 ``apb_pclk`` flops with no wrong bit, and MBIST in 12,948 cycles with each planted fault read
+back at its macro and address. The tables below are R2's.
 
 All three checks simulate the netlist in Verilator 5.046 without delays. Cells take their function from the
 kit's Liberty (SS libraries of both Vts, read by Yosys), and the ICGx1 clock gate, which has no function
