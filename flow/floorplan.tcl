@@ -28,6 +28,8 @@ foreach inst [$block getInsts] {
 # the core at 50% utilization and 4.5:1: 441.07 x 97.74 um. Later RTL keeps
 # it. Sized from the grown synthesis of commit 3f644aa, runs R3 to R5 had a
 # die of 45,642 um2, over the frozen 45,500.
+set utilization 0.50
+set aspect 4.5
 set core_width 441.072
 set core_height 97.74
 
@@ -35,7 +37,10 @@ set core_height 97.74
 # pins land on tracks
 set margin 2.16
 set core_area [expr {$core_width * $core_height}]
-set utilization [expr {($cell_area + $macro_area) / $core_area}]
+set reached [expr {($cell_area + $macro_area) / $core_area}]
+if {$reached > $utilization + 0.05 || abs($core_width / $core_height - $aspect) > 0.1} {
+  error [format "the frozen core (aspect %.2f) holds the netlist at %.1f%%" [expr {$core_width / $core_height}] [expr {100 * $reached}]]
+}
 
 # The descriptor macros span the strip; a band of rows must stay free above them
 set tallest 0.0
@@ -52,7 +57,7 @@ set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
 puts [format "cells %.0f um2, macros %.0f um2, core %.0f um2: %.2f x %.2f um, utilization %.1f%%" \
-  $cell_area $macro_area $core_area $core_width $core_height [expr {100 * $utilization}]]
+  $cell_area $macro_area $core_area $core_width $core_height [expr {100 * $reached}]]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
