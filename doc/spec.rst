@@ -717,7 +717,7 @@ Area and outline. The plan's figures are estimates from the abstract views. The 
      - about 415 x 92 um at 4.5:1 from a 38,500 um2 core at 50%
      - 446.2 x 102.1 um, core 441.9 x 97.7 um (4.52:1)
 
-The plan's flop count was close, but the logic around the flop arrays was not. The flop-based FIFOs (ingress, response input, NACK and miss notice) read and write through wide multiplexers, the payload buffer's two 256-bit staging registers a side need their own selects, and the 1,024 valid bits and the pseudo-LRU state are read through 256-way multiplexers. Together these bring the other cells to about 1.5 times the plan. The outline is set from the synthesized area at 50% utilization, and it is set again at RTL freeze.
+The plan's flop count was close, but the logic around the flop arrays was not. The flop-based FIFOs (ingress, response input, NACK and miss notice) read and write through wide multiplexers, the payload buffer's two 256-bit staging registers a side need their own selects, and the 1,024 valid bits and the pseudo-LRU state are read through 256-way multiplexers. Together these bring the other cells to about 1.5 times the plan. The outline was set from the synthesized area at 50% utilization and frozen at RTL freeze (commit 47a6d97) at a core of 441.07 x 97.74 um, which the floorplan stage now takes as it is. The RTL of commit 3f644aa fills it to 50.2%.
 
 .. list-table::
    :header-rows: 1
