@@ -43,7 +43,8 @@ through the flows of commits 8e6d278 and 5cf6151, up to detailed routing. R5 is 
 flow of commit 4523677 (`make route` stopped in the router's sixth pass, its database after the fifth kept,
 as `RMA_DROUTE_PASSES=5` gives it, then `make views RMA_ECO_REPAIR=0`) and `signoff run signoff/rma.toml
 -j 10 --record` at commit 87b4396, whose row is in runs/signoff.csv. Bench figures are those of
-`make test` at commit 87b4396, which passed from a clean clone in CI.
+`make test` at commit 87b4396; `.ci/run` passed from a clean clone with an empty HOME at commits 87b4396
+(11.5 min on 6 threads) and 7e9b0f6 (13.6 min on 12 threads, with the frozen outline).
 
 | target | specification | measured | run |
 |---|---|---|---|
