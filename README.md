@@ -52,18 +52,18 @@ as `RMA_DROUTE_PASSES=5` gives it, then `make views RMA_ECO_REPAIR=0`) and `sign
 | hold at the fast corner | >= 0 | -84.2 ps (828 endpoints, TNS -10.6 ns), no ECO repair, on scan hops between table entries; R2: -18.6 ps | R5 at 4523677, sign-off |
 | scan shift at 10 ns | met | setup met; hold -73.5 ps at SS on scan hops in the table and -45.9 ps from the counter copy to the APB shadow registers; the handshake synchronizers (R2: -146.6 ps) no longer appear among the worst paths, with apb_pclk 4 ps after clk's mean | R5 at 4523677, sign-off |
 | setup and hold uncertainty | 27 ps, 8 ps | in the SDC of every mode | constraints/rma.sdc |
-| request throughput | >= 0.99 flit/cycle | 1.00 | bench run workload; 3b3f363 `make test`, R2 sign-off |
-| response throughput | >= 0.99 flit/cycle | 1.00 | bench run read_stream; 3b3f363, R2 |
-| hit latency | <= 9 cycles | 9 (largest over all runs, in the model's traces); at most 8 in a write stream with fills | bench runs bursts and latency_traces; 3b3f363, R2 |
-| MBIST run, all macros | < 15,000 cycles | 12,970 in the bench on RTL and on R5's netlist; 12,948 in the own netlist test through the TAP, which also reads back a fault planted in a tag, a descriptor and a payload macro with its address | R5 sign-off gatesim; R5 `make mbist-netlist` |
+| request throughput | >= 0.99 flit/cycle | 1.00 | bench run workload; R5 sign-off at 87b4396, and CI `make test` at 87b4396 and 7e9b0f6 |
+| response throughput | >= 0.99 flit/cycle | 1.00 | bench run read_stream; R5 sign-off at 87b4396 |
+| hit latency | <= 9 cycles | 9 (largest over all runs, in the model's traces); at most 8 in a write stream with fills | bench runs bursts and latency_traces; R5 sign-off at 87b4396 (largest 9, mean 7) |
+| MBIST run, all macros | < 15,000 cycles | 12,970 in the bench on RTL and on R5's netlist; 12,948 in the own netlist test through the TAP, which also reads back a fault planted in a tag, a descriptor and a payload macro with its address | R5 sign-off gatesim at 87b4396; R5 `make mbist-netlist` at 87b4396 |
 | standard cells | about 50,000 (ceiling 100,000) | 67,386 synthesized (R2: 66,227), 83,142 placed with taps and fill aside (R2: 82,329) | R5 at 4523677, sign-off |
-| starting utilization | 50% | 50% (core 43,110 um2) in R2; 55% routed in R5 | R2, R5 |
+| starting utilization | 50% | 50% (core 43,110 um2) in R2; 55% routed in R5 | R2 at 578467f; R5 sign-off at 87b4396 (55.3%) |
 | outline | about 4.5:1, die at most 45,500 um2 | R2: 445.4 x 102.1 um die, 45,457 um2 (core 441.1 x 97.7 um); R3 to R5: 444.9 x 102.6 um, 45,642 um2, over the limit, because the floorplan stage sized the outline from the grown synthesis | R2; R5 at 4523677, sign-off goals |
-| SLVT share | <= 32% of instances | 1.0% in R2; 0.0% at R3's placement; R5 passes `make check-vt` | R2, R3, R5 |
-| signal layers | M1 to M7 | M2 to M7 used; M8 and M9 carry only the grid | R2 to R5 |
-| power | (no target) | 50.7 mW in the workload run (clock 9.8 mW, macros 23.2 mW); own gate-level runs on R2's netlist: write stream 47.7 mW, parallel MBIST 82.7 mW, macros at the specification's figures | R5 sign-off power; own check at 3b3f363 |
-| static IR drop | <= 3% at 1.25 times the larger of the write stream and MBIST | own check on R5's layout and netlist: parallel MBIST (82.7 mW) VDD 2.70%, VSS 2.86%, worst in the table; write stream (47.9 mW) 1.32%, 1.20%; sign-off at the workload: 0.92% at 1x | R5 `make ir-check`; R5 sign-off ir |
-| scan chains | 16, within 2% | 16 of 1,220 to 1,221 flops, 7 lockup latches; a shift through every chain and latch passes, and 32 capture patterns on `clk` and on `apb_pclk` unload the netlist's own next state | R5, `make check-scan scan-shift scan-capture` |
+| SLVT share | <= 32% of instances | 1.0% in R2; 0.0% at R3's placement; R5 passes `make check-vt` | R2 at 578467f, R3 at 8e6d278, R5 `make check-vt` at 87b4396 |
+| signal layers | M1 to M7 | M2 to M7 used; M8 and M9 carry only the grid | R2 at 578467f to R5 at 4523677 |
+| power | (no target) | 50.7 mW in the workload run (clock 9.8 mW, macros 23.2 mW); own gate-level runs on R2's netlist: write stream 47.7 mW, parallel MBIST 82.7 mW, macros at the specification's figures | R5 sign-off power at 87b4396; own check at 3b3f363 on R2's netlist |
+| static IR drop | <= 3% at 1.25 times the larger of the write stream and MBIST | own check on R5's layout and netlist: parallel MBIST (82.7 mW) VDD 2.70%, VSS 2.86%, worst in the table; write stream (47.9 mW) 1.32%, 1.20%; sign-off at the workload: 0.92% at 1x | R5 `make ir-check` at 87b4396; R5 sign-off ir at 87b4396 |
+| scan chains | 16, within 2% | 16 of 1,220 to 1,221 flops, 7 lockup latches; a shift through every chain and latch passes, and 32 capture patterns on `clk` and on `apb_pclk` unload the netlist's own next state | R5, `make check-scan scan-shift scan-capture` at 87b4396 |
 | routing | no marker | 7 markers in sign-off after five router passes (R2: 6,749 after two), two of them at stacked tag macros that the floorplan leaves no gap between, two shorts to VDD at strap stacks in the table | R5 at 4523677, sign-off |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass, DRC among them (stock classes only; R2 failed it); routing, lvs (1 short), slack, clocks, electrical and the die area fail, each in signoff/pending; runs/signoff.csv has the row | R5 at 4523677, `signoff run -j 10 --record` |
 
