@@ -145,6 +145,19 @@ with placement or global-route parasitics as the stage column says.
      - 23,930 (with the macros)
      - 55%
 
+   * - C3
+     - 3f644aa, R5's placement with a trial tree step (not kept)
+     - clock tree, stopped in its repair
+     - -235.6 (before repair)
+     - -10.1
+     - not run
+     - -69.1 (FF, before repair; 2,848 endpoints against R5's 2,908)
+     - not run
+     - not run
+     - 2,102 delay buffers more than R5
+     - not measured
+     - not measured
+
 The outline of P1 to P3 and C1 is 446.2 x 102.1 um (core 441.9 x 97.7 um, 4.52:1), and of C2 and R2, on the
 frozen RTL, 445.4 x 102.1 um (core 441.1 x 97.7 um), each set from the synthesized area at 50% utilization. Shift mode (10 ns) has more than 4.9 ns of slack in every run.
 
@@ -158,5 +171,5 @@ Records
 - `R2: first full pass to GDS and sign-off <r2_first_full_pass.rst>`_
 - `E3 and R3: routability, the derived grid and the cache port from flops <r3_routability.rst>`_
 - `R4: channel straps and the table's density screen <r4_density_screen.rst>`_
-- `R5: detailed routing with a database after every pass <r5_route.rst>`_
+- `R5: detailed routing with a database after every pass <r5_route.rst>`_ (C3 is its section on balancing the gate groups)
 - `Scan and MBIST simulation on the final netlist <netlist_test_results.rst>`_
