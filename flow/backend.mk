@@ -9,9 +9,15 @@ BACKEND_FILES := flow/corners.tcl
 # The stage's stamp does not hold the setting: run make -B eco after a change.
 export RMA_ECO_REPAIR ?= 1
 
-# Passes of the detailed router, at most 64, its own limit. The stamp does
-# not hold the setting either.
-export RMA_DROUTE_PASSES ?= 64
+# Passes of the detailed router in the route stage, and in the ECO stage's
+# route of the repaired nets. R5 left 8 markers after five passes (2.7 hours
+# on 13 threads) and its sixth pass had a single worker running alone, so
+# the route stage stops after five and the ECO stage's router, which keeps
+# every routed net in its first three passes and works only on the nets the
+# repairs touched, takes the last markers with it. The router's own limit
+# is 64. The stamps do not hold these settings either.
+export RMA_DROUTE_PASSES ?= 5
+export RMA_ECO_DROUTE_PASSES ?= 8
 
 # SCAN, CLOCK TREE, ROUTING, ECO, FINISH
 # Each stage reads the database of the one before and writes its own; the
@@ -104,6 +110,7 @@ reset-xcheck-case: $(FLOW_BUILD)/synth/rma_synth.v
 # project's own checks. Every check runs even when one before it fails, and
 # the target fails if any did.
 OWN_CHECKS := check-scan check-scan-case check-vt check-vt-case scan-shift scan-shift-case \
+  scan-capture scan-capture-case mbist-netlist mbist-netlist-case \
   reset-xcheck reset-xcheck-case ir-check ir-check-case check-handoff-sdc check-handoff-sdc-case
 
 signoff-run: views macro-lib $(FLOW_BUILD)/floorplan/rma_sources.toml

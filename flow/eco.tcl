@@ -118,7 +118,8 @@ set violations $build/eco/drc.rpt
 file mkdir $build/eco/passes
 detailed_route_debug -snapshot_dir $build/eco/passes
 set_debug_level DRT snapshot 1
-detailed_route -output_drc $violations -verbose 1
+detailed_route -output_drc $violations -drc_report_iter_step 1 \
+  -droute_end_iter [expr {$::env(RMA_ECO_DROUTE_PASSES) - 1}] -verbose 1
 puts "detailed route: [drc_count $violations] markers"
 write_db $build/eco/1_eco.odb
 

@@ -41,16 +41,25 @@ set core_y [ord::dbu_to_microns [$core yMin]]
 set site_width 0.054
 set channel 20.0
 
+# Macros stacked in a column stand a gap apart. The tag macro's first pin
+# (rd_out[0], M4) lies 0.048 um above its lower edge, and the M4 blockage of
+# the macro below is wide metal, which keeps 0.072 um from any wire: R5's
+# router left an M4 spacing marker at each abutting pair in every pass. The
+# gap is six M4 pitches, so the upper macro's pins stay on the M4 tracks of
+# the lower one's, and it is far less than the tap cells' halo on each side,
+# so no row opens between the macros.
+set stack_gap 0.288
+
 # Stacks a column of macros at x from the south edge and moves x past it
 proc place_column {insts orientation} {
-  global x core_y site_width
+  global x core_y site_width stack_gap
   set x [expr {$site_width * ceil($x / $site_width - 1e-6)}]
   set y $core_y
   set width 0.0
   foreach inst $insts {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
-    set y [expr {$y + [height_of $inst]}]
+    set y [expr {$y + [height_of $inst] + $stack_gap}]
     set width [expr {max($width, [width_of $inst])}]
   }
   set x [expr {$x + $width}]
