@@ -246,7 +246,11 @@ foreach buffer $trunk_buffers {
 # TREES BELOW THE TAPS
 # The tree builder works below each tap and below every clock gate, which it
 # builds only when its net is listed; apb_pclk and tap_tck get trees of
-# their own from their ports.
+# their own from their ports. Sink clusters are at most 25 um across: R5's
+# worst clock-pin slew on the routed wires (157.6 ps at TT) was a leaf of 13
+# registers of one table entry over a box of 22 by 46 um. On R5's placement
+# the tree then had 426 fewer buffers, a spread of 131.9 ps against 140.4 at
+# the slow corner, and a fifth less hold TNS before repair.
 set tree_nets [clock_nets_below [concat $register_nets $gate_nets \
   [list [[$block findBTerm apb_pclk] getNet] [[$block findBTerm tap_tck] getNet]]]]
 puts "clock nets given to the tree builder: [llength $tree_nets]"
@@ -254,7 +258,9 @@ clock_tree_synthesis \
   -clk_nets [join [lmap net $tree_nets {$net getName}]] \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable
+  -sink_clustering_enable \
+  -sink_clustering_max_diameter 25 \
+  -sink_clustering_size 12
 
 # BRANCH BALANCE
 # Registers behind a clock gate wait for the gate and the tree below it.
