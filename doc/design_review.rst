@@ -46,9 +46,9 @@ First review
      - Macro outputs are valid only in the cycle after the read. A header held by a stall or a taken port reads its set again before it advances.
      - |pipeline-model|, |stalls|
    * - R7
-     - ``rst_n`` alone. The ``lnk_rsp_`` counter restarts at zero while the link holds none of our flits, so NACKs never leave. Or the link keeps 10 unused credits and is granted 16 more, overrunning a 16-entry buffer.
+     - ``rst_n`` alone. The ``lnk_rsp_`` counter restarts at zero while the link holds none of the block's flits, so NACKs never leave. Or the link keeps 10 unused credits and is granted 16 more, overrunning a 16-entry buffer.
      - high
-     - Integration rule at every port. The far end clears its side of our channels during ``rst_n``, counters start at zero, receivers grant initial credits after reset, and a revocation in flight is sent again.
+     - Integration rule at every port. The far end clears its side of the block's channels during ``rst_n``, counters start at zero, receivers grant initial credits after reset, and a revocation in flight is sent again.
      - |resets|, in mid-traffic with the far ends keeping the rule
    * - R8
      - From an all-ones start, table entry groups whose clock gates stay closed keep valid through reset and the first header stalls for ever. With TCK stopped and TRST low the TAP keeps a random MBIST start bit.

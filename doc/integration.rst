@@ -131,7 +131,7 @@ Integration rules
 
 The block's outcomes hold only when its neighbours keep the rules in the interface specification, section Integration rules, with the credit start rule of section Channels and credits and the reset rules of section Resets. In short:
 
-- Every neighbour clears its side of our channels during ``rst_n`` and grants its first credit no earlier than edge 17 after ``rst_n`` rises.
+- Every neighbour clears its side of the block's channels during ``rst_n`` and grants its first credit no earlier than edge 17 after ``rst_n`` rises.
 - A revocation in flight at reset is sent again. The owner updates its descriptor table before it revokes, and the agent neither fills a revoked generation nor refills a region retired at generation 255.
 - A fill beat reaches the ``fill_`` pins before four revocations sent after it reach the ``rvk_`` pins.
 - The memory side never interleaves response packets and is reset or drained with ``rst_n``.
@@ -252,7 +252,7 @@ The flow's constraints find the register nearest the mean arrival on the layout 
 
 ``make check-handoff-sdc`` reads each mode's SDC alone in a fresh OpenSTA session on the hand-off netlist and SPEF, and compares the worst slack and the slack at every port, setup at SS and hold at FF, with what the flow's own constraints give on the same layout. It fails on a difference over 0.5 ps or on any message while the SDC is read, an unmatched object above all. One difference is expected and is reported without failing. Where a crossing bounded by ``set_max_delay -ignore_clock_latency`` ends at an output, the flow's budget leaves the clock arrival out and the plain number keeps it. On R2 this affects only the ``apb_pclk`` registers that end a scan chain at ``scan_out``, whose timing against ``clk`` has no meaning outside shift. ``make check-handoff-sdc-case`` raises the west inputs' ``clk`` arrival by 30 ps in a copy of the func SDC (tests/cases/handoff_sdc_late_arrival.tcl), and the check must fail on exactly those 260 ports. On R2 it does, while the worst slack stays at -69.53 ps.
 
-We ran ``make views check-handoff`` on R2's layout. Every mode passes, the port slacks agree to 0.00 ps in setup and 0.01 ps in hold, and the worst slacks are:
+``make views check-handoff`` was run on R2's layout. Every mode passes, the port slacks agree to 0.00 ps in setup and 0.01 ps in hold, and the worst slacks are:
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +294,7 @@ We ran ``make views check-handoff`` on R2's layout. Every mode passes, the port 
      - -18.63
      - -18.63
 
-The flow's figures match sign-off's except in shift setup, 2.2 ps apart at 4.6 ns of slack. Sign-off times its own extraction and its own copies of the sequential libraries, and we have not traced the difference.
+The flow's figures match sign-off's except in shift setup, 2.2 ps apart at 4.6 ns of slack. Sign-off times its own extraction and its own copies of the sequential libraries, and the difference has not been traced.
 
 Power
 -----

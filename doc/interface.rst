@@ -335,7 +335,7 @@ The block sends on ``lnk_rsp_``, ``mem_req_``, ``miss_`` and ``rvk_ack_`` only a
 Credit start rule
 ~~~~~~~~~~~~~~~~~
 
-A neighbour and the block leave reset a few cycles apart, because each synchronizes ``rst_n`` on its own. Credits granted by one side while the other still holds its counter in reset would be lost, so we fix when grants may start. Count the rising edges of ``clk`` from the first one at which ``rst_n`` is high, which is edge 1.
+A neighbour and the block leave reset a few cycles apart, because each synchronizes ``rst_n`` on its own. Credits granted by one side while the other still holds its counter in reset would be lost, so this section fixes when grants may start. Count the rising edges of ``clk`` from the first one at which ``rst_n`` is high, which is edge 1.
 
 - The block's internal reset ends at edge 2 or 3. From then on it counts the credits it is granted and accepts flits.
 - The block sends its first initial credit pulse no earlier than the cycle after edge 17 (N = 16).
@@ -573,7 +573,7 @@ Each set has three pseudo-LRU bits p0, p1 and p2, all 0 after ``rst_n``. The vic
 Requests, fills and revocations use the cache one at a time through one port, and each sees every change made by those before it. A request's position in that order is fixed by when its header reads the set. A fill or revocation takes port cycles that no header needs, by these rules:
 
 - Operations may delay the headers once. Any header held back by an operation's port cycle uses that delay up.
-- The delay is free again only after a cycle in which the ingress FIFO held no flit, payload included, and no header stood in its input register. We call such a cycle empty.
+- The delay is free again only after a cycle in which the ingress FIFO held no flit, payload included, and no header stood in its input register. Such a cycle is called empty.
 - A revocation takes any idle cycle.
 - A fill takes an idle cycle in which two or more payload flits of the current packet are still owed to the payload buffer. The current packet is the one whose header the lookup took last, and its owed flits are its implied payload flits not yet passed on, padding flits included. The next header cannot reach the port before the fill's second cycle has passed, so such a fill delays nothing.
 - A fill may also start in any other idle cycle, but it then keeps the port in the next cycle for its write, and a header that arrives in that cycle waits one cycle and uses up the delay. Such a start is allowed only while the delay is unused or the cycle before it was empty.
@@ -594,7 +594,7 @@ In a stream of 8-flit WRITE packets at one flit a cycle, 7 cycles of every 9 hav
 Revocation acknowledge in a write stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We give the bound at the pins for a revocation that arrives while the link sends 8-flit WRITE packets back to back at one flit a cycle. It holds while memory credits, table entries and ``rvk_ack_`` credits are available, the link grants ``lnk_rsp_`` credits ahead of need, no NACK waits and no other revocation is queued ahead of it.
+The bound is given at the pins for a revocation that arrives while the link sends 8-flit WRITE packets back to back at one flit a cycle. It holds while memory credits, table entries and ``rvk_ack_`` credits are available, the link grants ``lnk_rsp_`` credits ahead of need, no NACK waits and no other revocation is queued ahead of it.
 
 - Let T be the cycle in which ``rvk_valid`` is high and k the number of fills queued ahead of the revocation.
 - Let M be the last cycle in which ``mem_rsp_eop`` is high for a forwarded request whose header was at the west pins in or before cycle T + 2 + 6k. M is T when there is no such response.

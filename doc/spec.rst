@@ -8,7 +8,7 @@ Ports, flit formats, credits, registers and the outcome of every race are given 
 Operation
 ---------
 
-A request arrives from the link layer on the west edge as a 256-bit header flit followed by up to eight payload flits. We decode the header, look its key up in the descriptor cache and check the access against the descriptor, while the payload waits in the payload buffer.
+A request arrives from the link layer on the west edge as a 256-bit header flit followed by up to eight payload flits. The block decodes the header, looks its key up in the descriptor cache and checks the access against the descriptor, while the payload waits in the payload buffer.
 
 - A request that passes takes an entry in the outstanding-request table and leaves on the east edge with the table index as its tag, followed by its payload.
 - A request that fails gets a single-flit NACK on the west edge, and its payload is freed unread.
@@ -16,7 +16,7 @@ A request arrives from the link layer on the west edge as a 256-bit header flit 
 
 Memory responses enter on the east edge, find their table entry by index, have their header rebuilt for the link and run west. The final flit of a response retires the entry.
 
-The owner of a region revokes it over ``rvk_``. We invalidate the cached copy, mark every request in flight that may still use it, and acknowledge once all of them have completed. The owner has bumped the generation in its own table before it revokes, so a later request with the old key misses, or fails the generation check once the agent has refilled the region with the new generation.
+The owner of a region revokes it over ``rvk_``. The block invalidates the cached copy, marks every request in flight that may still use it, and acknowledges once all of them have completed. The owner has bumped the generation in its own table before it revokes, so a later request with the old key misses, or fails the generation check once the agent has refilled the region with the new generation.
 
 The block sustains one flit per cycle each way. Configuration and counters sit behind APB, and memory BIST is started and read through the TAP.
 
@@ -122,7 +122,7 @@ With these rules at most two stolen port cycles stand ahead of any hit, so hit l
 
 The payload rule came after placement. In a stream of 8-flit writes at one flit a cycle, a fill started idle holds one header back a cycle, which uses the delay and leaves one flit in the FIFO in every later cycle. Without the rule a second fill, and every revocation queued behind it, then waited until the link left a gap, although 8 of every 9 cycles need no port. With it a fill waits at most 2 cycles in that stream and a revocation at most 1. Only packets with at most one payload flit, sent without a gap after a delay, still hold fills back. The interface specification states that condition and the acknowledge bound that follows.
 
-The macro address is driven by one multiplexer from registers in every case. Routed timing of run R2 missed by 69.5 ps from the FIFO's valid bits through ``empty``, the 256-bit head bypass, ``hdr_valid``, the port select and one set net that fanned out to all 64 address pins over 143 um. We therefore register, one cycle early and with no added stage:
+The macro address is driven by one multiplexer from registers in every case. Routed timing of run R2 missed by 69.5 ps from the FIFO's valid bits through ``empty``, the 256-bit head bypass, ``hdr_valid``, the port select and one set net that fanned out to all 64 address pins over 143 um. The design therefore registers, one cycle early and with no added stage:
 
 - the FIFO's emptiness, from the next valid bits, as the bypass select
 - ``hdr_valid``, from the next head and the next flit count
@@ -174,7 +174,7 @@ Payload buffer
 
 Two 64x256 macros serve as one 64 x 512-bit single-port store. A write puts a pair of flits in both macros at one address (flit 2k in macro 0, 2k+1 in macro 1), and a read takes a pair out. Capacity is 128 flits, allocated in pairs, and a payload of odd length leaves half a pair unused.
 
-Reads have the port first. A 9-flit packet flips the pair phase at every packet boundary, so at some edge the buffer must both read the last pair of one packet and write the first pair of the next. With a single staging register per side the write stream would fall to 9 flits in 10 cycles. We therefore keep two 256-bit staging registers on each side.
+Reads have the port first. A 9-flit packet flips the pair phase at every packet boundary, so at some edge the buffer must both read the last pair of one packet and write the first pair of the next. With a single staging register per side the write stream would fall to 9 flits in 10 cycles. The buffer therefore keeps two 256-bit staging registers on each side.
 
 - On the write side a complete pair can wait one cycle.
 - On the read side the first read of a packet can be taken a cycle early when its parity is wrong, because the verdict is known at E5.
@@ -259,7 +259,7 @@ The outcomes at the pins, including the races between fills, revocations and req
 Protocol models
 ~~~~~~~~~~~~~~~
 
-We check the revocation protocol with two small Murphi models, at the smallest sizes at which requests collide. ``make model`` runs them with rumur 2025.02.02 on 2 threads, with the generated C built at -O2 and a limit of 300 s a run. Both models have one set of one way, so with two regions every fill of the other region is an eviction. The message model steps through the messages at the ports, and any message that a state does not expect is an error. The pipeline model steps E1 to E7 edge by edge with the table, the queue and the port rules of Cache port.
+The revocation protocol is checked with two small Murphi models, at the smallest sizes at which requests collide. ``make model`` runs them with rumur 2025.02.02 on 2 threads, with the generated C built at -O2 and a limit of 300 s a run. Both models have one set of one way, so with two regions every fill of the other region is an eviction. The message model steps through the messages at the ports, and any message that a state does not expect is an error. The pipeline model steps E1 to E7 edge by edge with the table, the queue and the port rules of Cache port.
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +357,7 @@ Each rule below was taken out of a copy of a model, which then failed as shown.
      - pipeline, latency size
      - hit latency 10
 
-The stall-cycle clause and the rule that a re-read uses the delay are not shown necessary at these sizes, and the model passes without either. We keep both because each is a header delay that the latency bound has to count. A revocation restricted like a fill in idle cycles also passes, and the RTL leaves revocations free.
+The stall-cycle clause and the rule that a re-read uses the delay are not shown necessary at these sizes, and the model passes without either. Both are kept because each is a header delay that the latency bound has to count. A revocation restricted like a fill in idle cycles also passes, and the RTL leaves revocations free.
 
 Responses, NACKs and notices
 ----------------------------
@@ -384,7 +384,7 @@ The tester keeps ``rst_n`` high through every at-speed capture and tests the res
 Clock gating
 ~~~~~~~~~~~~
 
-Clock gates are ICGx1 cells behind one wrapper, with ``scan_en`` as test enable and the domain reset ORed into the enable. We gate each group of table entries, the pseudo-LRU state, the APB registers, the MBIST unit and the payload staging registers. Gating is what keeps the flop clock power of the write stream within the IR budget.
+Clock gates are ICGx1 cells behind one wrapper, with ``scan_en`` as test enable and the domain reset ORed into the enable. Each group of table entries is gated, as are the pseudo-LRU state, the APB registers, the MBIST unit and the payload staging registers. Gating is what keeps the flop clock power of the write stream within the IR budget.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -411,7 +411,7 @@ One sequencer in ``clk`` tests all ten macros in parallel at speed. It is starte
      - ⇕(w0); ⇑(r0,w0,r0,r0,w1,r1); ⇑(r1,w1,r1,r1,w0,r0); ⇓(r0,w0,r0,r0,w1,r1); ⇓(r1,w1,r1,r1,w0,r0); ⇕(r0)
      - 26N
 
-The article runs its checkerboard as a 2N pass repeated with inverse data, which is our 4N. Its March C is the 10N form, which we implement as the March C- elements above. CB is the checkerboard pattern, in which bit i of word a is (i + a) mod 2.
+The article runs its checkerboard as a 2N pass repeated with inverse data, which is the 4N here. Its March C is the 10N form, which the controller implements as the March C- elements above. CB is the checkerboard pattern, in which bit i of word a is (i + a) mod 2.
 
 - The sequencer sends a two-bit pattern (even and odd bit columns) that each wrapper repeats across its word, so one sequencer serves words of 32, 128 and 256 bits.
 - The BIST multiplexers sit in the SRAM wrappers on address, write data, write enable and chip enable. The comparator taps the read data with one extra load, so no multiplexer lands on the descriptor read path of E3.
@@ -567,7 +567,7 @@ Power
 
 - Cells are LVT first, flops and clock buffers included. SLVT stays at or below 32% of instances.
 
-The IR limit is 3% per rail at 1.25 times the larger of the sustained write stream and parallel MBIST. Static drop is linear in current, so we hold the drop at 1x power to 3% / 1.25 = 2.4%. Sign-off takes the activity of the sustained write stream and adds every macro at its full figure as if accessed every cycle. Parallel MBIST draws more, so the project's own check solves both cases. It runs the bench's workload and MBIST runs on the final netlist in a gate-level simulation (Verilator with the kit's cell functions) and takes each case's activity over 400 cycles of its steady state, after 1,000 flits of the write stream and inside March C- on the solid background. On R2's final netlist:
+The IR limit is 3% per rail at 1.25 times the larger of the sustained write stream and parallel MBIST. Static drop is linear in current, so the drop at 1x power is held to 3% / 1.25 = 2.4%. Sign-off takes the activity of the sustained write stream and adds every macro at its full figure as if accessed every cycle. Parallel MBIST draws more, so the project's own check solves both cases. It runs the bench's workload and MBIST runs on the final netlist in a gate-level simulation (Verilator with the kit's cell functions) and takes each case's activity over 400 cycles of its steady state, after 1,000 flits of the write stream and inside March C- on the solid background. On R2's final netlist:
 
 .. list-table::
    :header-rows: 1
@@ -617,7 +617,7 @@ The fakeram Liberty carries a placeholder clock-pin energy of 1.345 pJ an edge, 
 
 With 9 bumps a rail the budget is tight. The first grid, with M8 and M9 straps only under the bump rows and columns and M5 straps at 5.4 um, read 12.4% on VDD and 16.3% on VSS in the project's own IR check on the placed design, because M5 carried the current about 25 um to the nearest M8 strap. Full M8 and M9 meshes fixed that. Those figures rested on an estimated activity (every input toggling half the cycles, 188.9 mW), almost four times the 50.4 mW that sign-off measures in the write stream, and the 2.7 um M5 pitch chosen on them put a via stack from M2 to M5 at every crossing of an M5 strap with a rail, about 42,600 in all, which closed M3 and M4 tracks in every row.
 
-We derive the M5 pitch from the measured case instead. On R2's placement, with the logic scaled to the measured write stream (27.6 mW) and every macro at its figure (22.8 mW), the own check at 1.25 times that power reads:
+The M5 pitch is derived from the measured case instead. On R2's placement, with the logic scaled to the measured write stream (27.6 mW) and every macro at its figure (22.8 mW), the own check at 1.25 times that power reads:
 
 .. list-table::
    :header-rows: 1
@@ -649,7 +649,7 @@ We derive the M5 pitch from the measured case instead. On R2's placement, with t
      - 1.87%
      - cells between the descriptor macros
 
-Up to 5.4 um the drop is set by M5 to M9 and by the macros' own feed. From 8.1 um the M1 and M2 rails take half of it, worst in the 20 um channels of the macro group, where the rails are cut at the macro halos and fed from one side. We first took 8.1 um on the write stream alone (run R3). The measured MBIST case then showed the channels' weakness at full scale, on R2's final layout at 1.25 times each case's measured power:
+Up to 5.4 um the drop is set by M5 to M9 and by the macros' own feed. From 8.1 um the M1 and M2 rails take half of it, worst in the 20 um channels of the macro group, where the rails are cut at the macro halos and fed from one side. The first choice was 8.1 um on the write stream alone (run R3). The measured MBIST case then showed the channels' weakness at full scale, on R2's final layout at 1.25 times each case's measured power:
 
 .. list-table::
    :header-rows: 1
@@ -825,6 +825,6 @@ Cells by unit, as estimated for the plan at 128 entries:
      - about 18,750
      - about 50,000
 
-``OT_DEPTH`` was set at the first synthesis. At 128 entries the block came to 72,093 cells (commit 4ad8c8b) and at 96 to 69,527 (run P1), about 80 cells an entry, not the 130 of the plan. We took 96, the legal depth nearest the planned 50,000. The timing work of runs P2 and P3 brought the block to 66,820 cells.
+``OT_DEPTH`` was set at the first synthesis. At 128 entries the block came to 72,093 cells (commit 4ad8c8b) and at 96 to 69,527 (run P1), about 80 cells an entry, not the 130 of the plan. The depth is 96, the legal depth nearest the planned 50,000. The timing work of runs P2 and P3 brought the block to 66,820 cells.
 
 The macro timing comes from the fakeram Liberty, which has one typical view (0.7 V, 25 C) with a flat 218 ps clock-to-output. Every macro path slack at the SS and FF corners is therefore an estimate.

@@ -2,8 +2,8 @@ Scan and MBIST simulation on the final netlist
 ==============================================
 
 These results are from the netlist of run R2, the last layout taken through every stage (RTL of commit
-47a6d97, flow of commit 578467f). We copied its final database, the netlist that the views stage wrote from
-it and the stitching report of its scan stage into a build folder of our own, and ran the make targets there
+47a6d97, flow of commit 578467f). Its final database, the netlist that the views stage wrote from it and the
+stitching report of its scan stage were copied into a build folder of their own, and the make targets ran there
 with the copies marked as up to date, so that nothing upstream was rebuilt:
 
 .. code-block:: text
