@@ -9,15 +9,13 @@ BACKEND_FILES := flow/corners.tcl
 # The stage's stamp does not hold the setting: run make -B eco after a change.
 export RMA_ECO_REPAIR ?= 1
 
-# Passes of the detailed router in the route stage, and in the ECO stage's
-# route of the repaired nets. R5 left 8 markers after five passes (2.7 hours
-# on 13 threads) and its sixth pass had a single worker running alone, so
-# the route stage stops after five and the ECO stage's router, which keeps
-# every routed net in its first three passes and works only on the nets the
-# repairs touched, takes the last markers with it. The router's own limit
-# is 64. The stamps do not hold these settings either.
+# Passes of the detailed router in the route stage. R5 left 8 markers after
+# five passes (2.7 hours on 13 threads) and its sixth pass had a single
+# worker running alone, so the route stage stops after five, and the ECO
+# stage's router (four passes, see flow/eco.tcl) takes the last markers with
+# the repaired nets. The router's own limit is 64. The stamp does not hold
+# the setting either.
 export RMA_DROUTE_PASSES ?= 5
-export RMA_ECO_DROUTE_PASSES ?= 8
 
 # SCAN, CLOCK TREE, ROUTING, ECO, FINISH
 # Each stage reads the database of the one before and writes its own; the

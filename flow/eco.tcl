@@ -114,12 +114,18 @@ puts "nets routed again: [dict size $touched]"
 
 global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
 set violations $build/eco/drc.rpt
-# Saved after every pass, as in the detailed-route stage
+# Saved after every pass, as in the detailed-route stage. On a routed
+# database the router keeps every net that has its wires in its first three
+# passes and routes only the nets the repairs touched; from the fourth it
+# rips up at its markers as usual. Each pass still visits the whole block:
+# on R5's route the first pass of the ECO's router (trial E5, 8 threads)
+# reached 40% after 14.5 minutes at 38 GB. Four passes keep the stage within
+# about an hour and a half on 13 threads.
 file mkdir $build/eco/passes
 detailed_route_debug -snapshot_dir $build/eco/passes
 set_debug_level DRT snapshot 1
 detailed_route -output_drc $violations -drc_report_iter_step 1 \
-  -droute_end_iter [expr {$::env(RMA_ECO_DROUTE_PASSES) - 1}] -verbose 1
+  -droute_end_iter 3 -verbose 1
 puts "detailed route: [drc_count $violations] markers"
 write_db $build/eco/1_eco.odb
 
