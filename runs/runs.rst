@@ -157,6 +157,30 @@ with placement or global-route parasitics as the stage column says.
      - 2,102 delay buffers more than R5
      - not measured
      - not measured
+   * - C4
+     - 3f644aa, R5's placement, tree stage with sink clusters of at most 25 um and 12 sinks (kept)
+     - clock tree, before repair
+     - -253.1 (before repair; R5's tree -252.8)
+     - not recorded
+     - not run
+     - hold TNS -37.3 ns slow, -39.3 ns fast before repair (R5's tree -45.6, -45.8)
+     - not run
+     - not run
+     - 2,700 clock buffers against 3,126
+     - not measured
+     - not measured
+   * - E5
+     - 3f644aa, R5's routed database, ECO stage with repairs on (stopped)
+     - ECO, stopped at 40% of its router's first pass (3,683 markers, 38.3 GB)
+     - -111.1 before the ECO; met on the repair's estimates
+     - -2.38 before the ECO
+     - not run
+     - -84.2 before the ECO; met on the repair's estimates with 2,772 hold buffers
+     - not run
+     - not reached
+     - 80 slew buffers, 165 resized cells, 2,772 hold buffers
+     - not measured
+     - not measured
 
 The outline of P1 to P3 and C1 is 446.2 x 102.1 um (core 441.9 x 97.7 um, 4.52:1), and of C2 and R2, on the
 frozen RTL, 445.4 x 102.1 um (core 441.1 x 97.7 um), each set from the synthesized area at 50% utilization. Shift mode (10 ns) has more than 4.9 ns of slack in every run.
@@ -172,4 +196,5 @@ Records
 - `E3 and R3: routability, the derived grid and the cache port from flops <r3_routability.rst>`_
 - `R4: channel straps and the table's density screen <r4_density_screen.rst>`_
 - `R5: detailed routing with a database after every pass <r5_route.rst>`_ (C3 is its section on balancing the gate groups)
+- `R6: release 1.0 from a clean checkout <r6_release.rst>`_ (with the trials C4 and E5)
 - `Scan and MBIST simulation on the final netlist <netlist_test_results.rst>`_

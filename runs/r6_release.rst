@@ -1,0 +1,136 @@
+R6: release 1.0 from a clean checkout
+=====================================
+
+Run R6 is ``make signoff NUM_CORES=13`` in a clean clone of commit 1bfd8dd, with its build folder empty at
+the start: synthesis, every stage to the GDS, the hand-off views, ``signoff run signoff/rma.toml -j 13
+--record`` and the project's own checks. It is the release run of version 1.0. Two trials on R5's
+databases came before it and decided two of its changes; they are recorded first.
+
+Trial C4: smaller sink clusters
+-------------------------------
+
+R5's worst clock-pin slew at sign-off, 157.6 ps at TT against 60 ps, was at a register of table entry 31.
+A short session on R5's final database followed its clock up the tree:
+
+.. code-block:: text
+
+   u_table_path.u_ot.g_entry[31].u_entry.fields[24]  clk net clknet_1_0__leaf_...g_entry[31].u_entry.entry_clock
+     level 0: 13 sinks, driver BUFx12, sink box 337.8 to 359.5 x 27.9 to 73.8 um
+     level 1: clknet_0_...entry_clock, 2 sinks, BUFx12
+     level 2: the entry's clock gate (ICGx1)
+     level 3: clknet_3_4_0_clk_gates_6, 18 sinks, BUFx12
+     level 4: clknet_0_clk_gates_6, 8 sinks, BUFx12
+     level 5: clk_gates_6 from the trunk's gate buffer of the seventh eighth
+
+   routed wire of the level 0 net (um): M2 2.1, M3 12.1, M4 33.6, M5 59.9, M6 49.6, M7 22.1
+
+The leaf net carries 179 um of wire to 13 registers of one entry spread over a box of 22 by 46 um, so the
+slew comes from the cluster's size and the detours of its wire, not from the drive. The tree stage alone
+(the flow's script up to the end of the tree, before repair) was run twice on R5's scan-stitched placement
+in build folders of its own, on 3 threads each: once as it stood, and once with the tree builder's sink
+clusters held to 25 um across and 12 sinks. At the slow corner on placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - clock buffers
+     - clk arrival (ps)
+     - setup WNS (ps)
+     - hold TNS slow / fast (ns)
+   * - as in R5
+     - 3,126
+     - 349.6 to 490.0, mean 427.5
+     - -252.8
+     - -45.6 / -45.8
+   * - clusters 25 um, 12 sinks
+     - 2,700
+     - 349.6 to 481.5, mean 426.8
+     - -253.1
+     - -37.3 / -39.3
+
+No clock pin exceeded 60 ps on placement parasitics in either tree, so the slew itself is judged only on
+routed wires, in R6. The smaller clusters were taken into the flow (commit 1bfd8dd).
+
+Trial E5: the ECO stage on R5's route
+-------------------------------------
+
+The ECO stage had not run with its repairs on any routed database of the current RTL. It was started on a
+copy of R5's routed database and parasitics in a build folder of its own (8 threads), with the flow's
+script at commit 745fbbc. Its repairs, on the extracted parasitics of the route:
+
+.. code-block:: text
+
+   routed, before the ECO
+   slow corner: setup WNS -111.1 TNS -2378, hold WNS -73.5 TNS -1267
+   fast corner: setup WNS 190.1 TNS 0, hold WNS -84.2 TNS -11259
+   [INFO RSZ-0034] Found 97 slew violations.
+   [INFO RSZ-0038] Inserted 80 buffers in 97 nets.
+   [INFO RSZ-0094] Found 109 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 165 instances: 51 up, 0 up match, 0 down, 114 VT
+   [INFO RSZ-0046] Found 1591 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2772 hold buffers.
+   [INFO RSZ-0098] No setup violations found
+   nets routed again: 5889
+
+The repairs ran in about five minutes and reported setup and hold met on their estimates (new nets are
+estimated, the rest keep the extracted parasitics). The router then kept every routed net in its first
+pass and routed the 5,889 touched nets; that pass reached 40% after 14.5 minutes with 3,683 markers,
+holding 38.3 GB. R6's own route was due to start, and the two routers together would not fit in the
+machine's 47 GB, so the trial was stopped there: its routed result and extracted timing were not reached.
+A first attempt read the script while the router's pass bound was being added to it and stopped at the
+router on the new variable (``RMA_ECO_DROUTE_PASSES``), which make exports and that attempt's environment
+lacked; the second attempt, recorded above, had it set.
+
+The run
+-------
+
+The clone was made at commit 1bfd8dd and its build folder linked to an empty folder under /var/cache;
+``make signoff NUM_CORES=13`` started at 01:21 UTC. While it ran, main gained two commits that the clone
+took by fast-forward before any stage read the files they change: c525d54 drops the pending row of the
+die area (signoff/pending, read only by the sign-off step), and b532a2a fixes the ECO stage's router at
+four passes (flow/eco.tcl, read when that stage starts, at 04:24). Every stage of the run therefore ran
+the files of commit b532a2a, the release commit, as a clean checkout of it does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended (UTC)
+     - figures
+   * - synthesis
+     - 01:22
+     - 67,396 cells (as R3 to R5: the same RTL)
+   * - floorplan
+     - 01:23
+     - core 441.07 x 97.74 um, die 445.392 x 102.060 um (45,457 um2), utilization 50.2% at the freeze's
+       setting; tag macros of a column 0.288 um apart
+   * - placement and scan
+     - 01:29
+     - 19,530 scan flops in 16 chains, 5 lockup latches
+   * - clock tree and repair
+     - 01:36
+     - clk at SS 362.7 to 482.9 ps (mean 425.8; R5 349.6 to 490.0), apb_pclk mean 417.6 ps; 7,075 hold
+       buffers (R5 7,388); after repair SS setup -0.4 ps, hold met at both corners on placement parasitics
+   * - global route
+     - 01:58
+     - no overflow (M2 61.2%, M3 58.0%, M4 58.6%, M5 29.0%, M6 54.6%, M7 9.4%); after repair SS setup
+       -139.5 ps, FF hold -113.0 ps
+   * - detailed route (5 passes)
+     - 04:24
+     - markers 23,879 / 2,885 / 1,822 / 121 / 35 (R5: 23,045 / 2,586 / 1,699 / 63 / 8), passes of 28,
+       27, 30, 22 and 15 minutes, peak 42.5 GB; clk at SS 378.7 to 561.7 ps on the extracted wires;
+       SS setup -114.3 ps, FF hold -117.5 ps
+
+The route's 35 markers lie in two clusters in the table, none at the macros: 28 within 1.5 um of (359.4,
+49.4) um and 7 within 1 um of (367.0, 37.2) um. Their nets are the table's entry clocks, the clock gates' enables and
+the root nets of the entry gates' trees (``clknet_0_...entry_clock``, which carry the tree's double-spacing
+rule), and VDD or VSS in five of them. The tree stage places each clock gate and its copies at the mean
+position of their registers, and the table's entries spread their registers alike, so the entry gates and
+their root buffers can crowd one spot of the table; the cells around the two spots were not counted on
+this database. R5's router left its shorts to VDD in the same area (359.0 um). The macro gap removed the
+two markers at the tag macros.
+
+The clk spread grew from 120.2 ps at the tree (placement parasitics) to 183.0 ps on the extracted wires
+(R5: 140.4 to 196.6). A leaf of R5's tree of 13 registers within 22 by 46 um had 179 um of wire, so the
+clock nets' routes, and not only their estimate, carry the difference.
