@@ -134,3 +134,45 @@ two markers at the tag macros.
 The clk spread grew from 120.2 ps at the tree (placement parasitics) to 183.0 ps on the extracted wires
 (R5: 140.4 to 196.6). A leaf of R5's tree of 13 registers within 22 by 46 um had 179 um of wire, so the
 clock nets' routes, and not only their estimate, carry the difference.
+
+ECO stage, with its repairs
+---------------------------
+
+The ECO stage started at 04:24 on the routed database and its extracted parasitics:
+
+.. code-block:: text
+
+   routed, before the ECO
+   slow corner: setup WNS -114.3 TNS -3032, hold WNS -109.6 TNS -1579
+   fast corner: setup WNS 184.3 TNS 0, hold WNS -117.5 TNS -11797
+   [INFO RSZ-0034] Found 111 slew violations.
+   [INFO RSZ-0038] Inserted 100 buffers in 111 nets.
+   [INFO RSZ-0094] Found 107 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 105 instances: 36 up, 0 up match, 0 down, 69 VT
+   [INFO RSZ-0046] Found 1020 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2654 hold buffers.
+   [INFO RSZ-0098] No setup violations found
+   nets routed again: 5407
+
+Its router, keeping every routed net, left 11,678 markers after its first pass (34 minutes, peak 44.3 GB)
+and 2,415 after its second (35 minutes, peak 46.1 GB, within 2 GB of the machine's memory). A minute into
+the third pass it stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_config.u_apb_regs.shadow\[249\]$_DFF_P_/SI does not have access point
+   Error: eco.tcl, 128 DRT-1231
+   run time 4770.70 s, peak memory 47229628 kB
+
+The pin belongs to a register that the repairs did not touch, and the cause was not traced on this
+database. The sign-off command's notes on closing (ASAP7 at 20,000 cells and more) describe the same
+error in an ECO's route on nets that were not touched, mended by removing those nets' wires as well and
+routing again. The stage has no such step yet, and each new start of its router costs a first pass of
+about half an hour here. The makeup of the first
+pass's markers also shows the cost of the repair's scale: 2,654 hold buffers spread over the block put
+markers in almost every region, so each pass visits the whole block again.
+
+With three hours of the session left, the release went on from the routed database without the ECO's
+repairs: ``make signoff NUM_CORES=13 RMA_ECO_REPAIR=0`` in the same clone at 06:03 UTC, which kept every
+stage up to the detailed route (their inputs unchanged) and passed the route through the ECO stage. The
+ECO's results are not in the release.
