@@ -176,3 +176,31 @@ With three hours of the session left, the release went on from the routed databa
 repairs: ``make signoff NUM_CORES=13 RMA_ECO_REPAIR=0`` in the same clone at 06:03 UTC, which kept every
 stage up to the detailed route (their inputs unchanged) and passed the route through the ECO stage. The
 ECO's results are not in the release.
+
+Trial C5: where the table's clock cells crowd
+---------------------------------------------
+
+Beside the release's later stages, the tree stage alone (the flow's script up to the end of the tree,
+before repair, 2 threads) ran twice on R6's scan-stitched placement in build folders of its own: once as
+the flow has it, and once with each clock gate and copy placed at the register nearest the mean position
+of its registers rather than at the mean itself. A count of clock gates and tree buffers in bins of 4 by
+4 um, after the gates were legalized and again after the tree:
+
+.. code-block:: text
+
+   as the flow has it
+   gates legalized: top bins (x/4um y/4um count): {90 13} 10, {91 9} 9, {5 11} 8, {104 9} 8
+   after the tree:  top bins (x/4um y/4um count): {90 12} 32, {89 12} 24, {90 11} 22, {91 10} 22
+   clk at slow: 18976 registers, arrival 362.7 to 482.9, mean 425.8
+   gate at the register nearest the mean
+   gates legalized: top bins (x/4um y/4um count): {5 11} 7, {81 22} 6, {89 13} 5, {90 12} 5
+   after the tree:  top bins (x/4um y/4um count): {90 12} 32, {89 12} 24, {90 11} 22, {91 10} 22
+   clk at slow: 18976 registers, arrival 361.7 to 479.9, mean 425.4
+
+Moving the gates spreads them, but the crowding that matters comes from the tree builder: 32 clock cells
+in the bin from 360 to 364 um by 48 to 52 um, which holds 28 of R6's 35 router markers, and 20 or more in
+each of the bins around it. The tree builder puts the buffers of each entry gate's tree at the centres of
+its register clusters, and the entries of the table spread their registers alike, so the buffers of
+many entries stack on one spot. The next tree step spreads these buffers before they are legalized
+(padding on the tree's own buffers, or a density limit for clock cells) and is judged by this count at
+the tree and by the markers of a bounded route. The gate change alone was not taken into the flow.
