@@ -134,20 +134,22 @@ are never committed.
 
 Each sign-off miss stands in signoff/pending with its figure; the run records have the detail.
 
-- Routing: R5's router reached 8 markers in five passes (2.7 hours on 13 threads, up to 44.7 GB, so nothing
-  else of size can run beside it; a first attempt was ended by the kernel for memory). Two markers lie
-  where the tag macros of a column stand on one another: the first pin of the upper macro is 0.048 um
-  above the lower one's blockage, the router left both in every pass, and the macro
-  placement needs a gap between stacked macros. The others are spacing and shorts at the M5 straps' stacks in the table. The router now
-  saves its database after every pass, which is how R5's route was kept.
-- Clock tree: the clk spread is 140 ps on placement parasitics and 197 ps on R5's routed wires. The tree
-  builder balances each clock gate's own tree, but the groups behind different gates differ by up to
-  87 ps in mean arrival (the PLRU gates earliest, the counter copy gate latest, runs/r5_route.rst), and
-  the branch balance only matches each region's gated and plain means. Setup (-111.1 ps, launch 149 ps
-  later than capture on the worst path) and hold (-84.2 ps) both follow from it; the next tree balances
-  the gate groups against each other before any ECO.
-- The ECO stage has not run on a routed database of the new RTL. With hold at -84.2 ps it would add some
-  thousands of buffers and an hour of routing, so it waits for the balanced tree.
+- Routing: R6's router reached 35 markers in five passes (2 h 23 min on 13 threads, peak 42.5 GB; R5: 8),
+  all in two spots of the outstanding-request table where the clock tree's buffers crowd: 32 clock cells
+  in one bin of 4 by 4 um holds 28 of them (trial C5, runs/r6_release.rst). The tree builder puts the
+  buffers of each table entry's gate at the centres of its registers, and the entries spread their
+  registers alike. The next tree step spreads those buffers before legalization. The gap between stacked
+  tag macros (R5's two markers there) is in the floorplan since R6 and left no marker.
+- Clock tree: the clk spread is 120 ps at the tree on placement parasitics and 183 ps on R6's extracted
+  wires (R5: 140 and 197 ps); a leaf of 13 registers within 22 by 46 um carried 179 um of wire in R5. Setup
+  (-114.3 ps at SS by the flow's count) and hold (-117.5 ps at FF) on the routed wires follow from it, and
+  so do port skew and the clock-pin slew.
+- The ECO stage, with its repairs on, ran for the first time on a routed database of the current RTL in R6:
+  100 slew buffers, 105 resized cells and 2,654 hold buffers (1,020 endpoints), after which its router, which
+  keeps every routed net, came to 11,678 and 2,415 markers in two passes of 35 minutes each at up to
+  46.1 GB, and stopped in its third on DRT-1231 (a pin of an untouched register without access point). The
+  stage needs the nets at such pins unrouted as well, and fewer hold buffers: most of the hold misses come
+  from the clock spread. R6 was released without the ECO's repairs.
 - The ECO stage repairs on the functional constraints only. A second `read_sdc` adds to the constraints in
   force, so shift cannot follow function in one session; shift read first gave sign-off's -146.6 ps on
   R2's database and 63 hold buffers mended it, but the functional repair after it stopped on one of their
@@ -161,9 +163,6 @@ Each sign-off miss stands in signoff/pending with its figure; the run records ha
 - The own IR check's MBIST case is the larger one, because the MBIST lock holds the functional reset, which
   opens every clock gate. On R5's layout the table reads 2.86% on VSS against 3%, so it has 5% of margin
   in power; the lever is MBIST clock gating, an RTL change not made.
-- The outline: the floorplan stage sizes the core from the synthesized area, and the 1,169 cells of
-  commit 3f644aa grew it in R3 to R5 to a die of 45,642 um2, past the 45,500 um2 frozen at RTL freeze. The
-  stage must take the frozen core of 441.07 x 97.74 um instead; no run has been made with that yet.
 - Mutants: all 30 of the full draw are caught (one more is equivalent) and 19 of 20 of the control draw
   (`signoff run --only mutants` at commit 359d0b1). The one survivor, the idle start's re-read term in the
   cache port, changes no output: the term can be high only in the cycle after an operation used the port,
