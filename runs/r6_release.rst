@@ -204,3 +204,81 @@ its register clusters, and the entries of the table spread their registers alike
 many entries stack on one spot. The next tree step spreads these buffers before they are legalized
 (padding on the tree's own buffers, or a density limit for clock cells) and is judged by this count at
 the tree and by the markers of a bounded route. The gate change alone was not taken into the flow.
+
+Finish, views and sign-off
+--------------------------
+
+``make signoff NUM_CORES=13 RMA_ECO_REPAIR=0`` passed the route through the ECO stage (146 s, 35 markers
+kept), filled and wrote the GDS (no antenna violation), built the views, and ran ``signoff run
+signoff/rma.toml -j 13 --record`` from 06:24 to 07:25 UTC:
+
+.. code-block:: text
+
+   OPEN  lvs          6 of 7 items passed, 270 s
+   FAIL  drc          3 of 5 items passed, 885 s
+           fail rule/M4.AUX.3: 2 of 'M4 may not bend' at (367.10, 38.06) in rma, (367.20, 38.06) in rma; stock blocks have none
+           fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' at (360.25, 49.45) in rma, (360.28, 49.45) in rma; stock blocks have none
+   OPEN  electrical   10 of 25 items passed, 1069 s
+           fail slew/func/SS: 591 pins over; worst _086752_/A1 0.7407 ns (at most 0.32)
+   OPEN  slack        81 of 96 items passed, 1073 s
+           fail setup/func/SS: -0.11431 ns (at least 0), u_mbist.bist_expect[1]$_SDFF_PN0_/QN to g_tag[3].u_sram.bist_mismatch$_DFF_P_/D; 125 of 40812 endpoints miss, by 3.032 ns in all
+           fail hold/func/FF: -0.11745 ns (at least 0), u_table_path.u_ot.g_entry[4].u_entry.fields[35]$_DFF_P_/QN to u_table_path.u_ot.g_entry[6].u_entry.fields[28]$_DFF_P_/SI; 703 of 40293 endpoints miss, by 11.76 ns in all
+   OPEN  clocks       31 of 44 items passed, 2683 s
+           fail port_skew/func/SS/clk: 0.070153 ns (at most 0.04445), u_table_path.u_fill_rvk.fill_in_data[19]$_DFF_P_/CLK at 0.5264, mean 0.4563; 264 of 1374 port registers over
+           fail slew/func/TT: 374.25 ps (at most 60), u_table_path.u_ot.g_entry[6].u_entry.fields[31]$_DFF_P_/CLK; 103 of 19649 pins over
+   OPEN  routing      4 of 14 items passed, 2732 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 474 s
+   SIGNOFF FAIL rma (not signed off): 24 passed; failed: drc; open: routing, lvs, slack, clocks, electrical; not applicable: frozen, antenna, levels, record
+
+The open checks ran against the pending rows of R5, which the release commit carries; the rows now in
+signoff/pending carry R6's figures. Against R5's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - R5 (commit 87b4396)
+     - R6, release 1.0 (commit b532a2a)
+   * - die area
+     - 45,642 um2, over the limit
+     - 45,457 um2, passes
+   * - routing
+     - 7 markers
+     - 35 markers (9 shorts), all at two spots of the table
+   * - lvs
+     - 1 short
+     - 6 shorts, at the same spots
+   * - drc
+     - stock classes only
+     - M4.AUX.3 2 and M4.S.2 2, at the same spots
+   * - setup, SS
+     - -111.1 ps, 116 endpoints
+     - -114.3 ps, 125 endpoints
+   * - hold, FF
+     - -84.2 ps, 828 endpoints
+     - -117.5 ps, 703 endpoints
+   * - slew pins over 320 ps, SS
+     - 508
+     - 591
+   * - clock-pin slew, TT
+     - 157.6 ps, 72 pins
+     - 374.3 ps, 103 pins
+   * - port skew, SS
+     - 65.6 ps, 284 registers
+     - 70.2 ps, 264 registers
+   * - clk spread at SS, routed
+     - 196.6 ps (the flow's extraction)
+     - 183.0 ps (sign-off and the flow's extraction)
+   * - power, workload
+     - 50.7 mW
+     - 49.0 mW (clock 8.1 mW)
+   * - IR drop, workload at 1x
+     - 0.92%
+     - 0.95% VDD, 0.88% VSS
+
+The smaller sink clusters lowered the tree's power and its spread, and the hold misses at FF fell in
+number but not in depth. The clock-pin slew grew where the router left its shorts, on the table's entry
+clocks, so it is a routing miss as much as a tree miss. R6 is the release because it is the only routed
+layout inside the frozen outline and the only one made from a clean checkout; R5 had fewer router markers
+and 33 ps less hold miss but an outline over the limit.

@@ -145,6 +145,19 @@ with placement or global-route parasitics as the stage column says.
      - 23,930 (with the macros)
      - 55%
 
+   * - R6
+     - 3f644aa, flow of release commit b532a2a (release 1.0)
+     - GDS and full sign-off from ``make signoff`` in a clean clone; the ECO's route stopped on DRT-1231, so no ECO repair
+     - -114.3 (sign-off)
+     - -3.03
+     - -114.3
+     - -117.5 (FF, sign-off, 703 endpoints)
+     - 0
+     - 23,879, 2,885, 1,822, 121 and 35 router markers after passes 0 to 4; 35 in sign-off, DRC 4 markers beyond the stock classes
+     - 7,075 hold buffers at the tree
+     - 23,790 (with the macros)
+     - 55%
+
    * - C3
      - 3f644aa, R5's placement with a trial tree step (not kept)
      - clock tree, stopped in its repair
