@@ -155,19 +155,19 @@ The block has three clocks, each with its own tree from its pin. They are asynch
      - 889 ps (1.125 GHz)
      - 10 ns, from the scan clock
      - trunk on M6 and M7 from the south-middle pin, eight taps
-     - 432.9 / 334.8 / 279.1 ps
+     - 456.3 / 355.6 / 298.2 ps
    * - ``apb_pclk``
      - 5 ns (200 MHz)
      - 10 ns, from the scan clock
      - local tree at the APB registers, delayed to ``clk``'s insertion
-     - 258.9 / 196.9 / 162.3 ps
+     - 424.0 / 321.8 / 263.2 ps
    * - ``tap_tck``
      - 20 ns (50 MHz), may be stopped
      - 20 ns
      - local tree at the TAP
-     - 131.7 / 102.2 / 85.6 ps
+     - 104.4 / 79.3 / 65.0 ps
 
-The arrivals are run R2's, as sign-off measured them with 5% early and late derates and the mean taken midway between the two. At SS the ``clk`` registers see the edge between 385.2 and 486.6 ps after the pin. In R2 ``apb_pclk`` still arrived 174 ps ahead of ``clk``. The flow now delays it to ``clk``'s insertion, and runs R3 and R4 put the two means within 8 ps of each other. The Liberty models carry the insertion delay in their arcs.
+The arrivals are run R6's (release 1.0), as sign-off measured them with 5% early and late derates and the mean taken midway between the two. At SS the ``clk`` registers see the edge between 378.7 and 561.7 ps after the pin on the extracted wires, a spread of 183 ps that the release does not close (signoff/pending). The flow delays ``apb_pclk`` to ``clk``'s insertion at the tree, where R6 had the two means 8 ps apart on placement parasitics; on the routed wires ``apb_pclk`` arrives 32 ps ahead of ``clk`` at SS (R2, before the delay: 174 ps). The Liberty models carry the insertion delay in their arcs.
 
 Every channel on the west, east and north edges is synchronous to ``clk``. The port budgets below count from the block's mean arrival, so a neighbour whose registers on these channels are clocked earlier or later than that gains or loses the difference from its budget. In shift the tester drives ``clk`` and ``apb_pclk`` from one scan clock. The chains cross between the two trees only through lockup latches, and the handshake synchronizers see the difference between the trees as skew, so the chip must deliver both pins from one source with matched delay in shift.
 
@@ -219,36 +219,36 @@ The external delay of a port is the share of its clock period taken outside the 
      - ``clk``
      - 400 ps
      - 4 ns
-     - 865.02, -65.02
+     - 889.69, -89.69
    * - ``mem_*`` (east)
      - ``clk``
      - 355 ps
      - 4 ns
-     - 820.02, -110.02
+     - 844.69, -134.69
    * - ``fill_*``, ``miss_*``, ``rvk_*`` (north)
      - ``clk``
      - 445 ps
      - 4 ns
-     - 910.02, -20.02
+     - 934.69, -44.69
    * - ``apb_*`` (north)
      - ``apb_pclk``
      - 2 ns (40%)
      - 4 ns
-     - 2277.91, 1722.09
+     - 2451.14, 1548.86
    * - ``tap_tms``, ``tap_tdi``, ``tap_tdo`` (south)
      - ``tap_tck``
      - 10 ns (50%)
      - 10 ns
-     - 10141.15, 9852.57
+     - 10112.17, 9882.25
    * - ``scan_*``, ``test_mode``, ``rst_n`` (south)
      - ``clk``
      - 444.5 ps (50%)
      - 4 ns
-     - 909.52, -20.52
+     - 934.19, -45.19
 
 ``tap_tdo`` is launched on the falling edge of ``tap_tck`` and its budget counts from that edge. ``tap_trst_n`` is asynchronous and is bounded to half a ``tap_tck`` period from the pin.
 
-The flow's constraints find the register nearest the mean arrival on the layout and count each budget from its clock pin. The hand-off SDC of each mode (``rma_func.sdc``, ``rma_shift.sdc``, ``rma_capture.sdc`` and ``rma_mbist.sdc``) stands alone instead, with that register's arrival added to each input delay and taken from each output delay as a plain number. A ``-max`` delay carries the late arrival at SS and a ``-min`` delay the early arrival at FF, so the file gives setup at SS and hold at FF exactly as sign-off times them. The last column above is run R2's, where ``clk`` reaches the reference register 465.02 ps late at SS and 258.03 ps early at FF. A ``-min`` delay is therefore 258.03 ps on a ``clk`` input and -258.03 ps on a ``clk`` output. At TT, or for setup at FF and hold at SS, the port paths of the hand-off SDC are off by the change in arrival between corners, and the Liberty model of that corner is the view to use.
+The flow's constraints find the register nearest the mean arrival on the layout and count each budget from its clock pin. The hand-off SDC of each mode (``rma_func.sdc``, ``rma_shift.sdc``, ``rma_capture.sdc`` and ``rma_mbist.sdc``) stands alone instead, with that register's arrival added to each input delay and taken from each output delay as a plain number. A ``-max`` delay carries the late arrival at SS and a ``-min`` delay the early arrival at FF, so the file gives setup at SS and hold at FF exactly as sign-off times them. The last column above is run R6's (release 1.0), where ``clk`` reaches the reference register 489.69 ps late at SS and 277.48 ps early at FF. A ``-min`` delay is therefore 277.48 ps on a ``clk`` input and -277.48 ps on a ``clk`` output. At TT, or for setup at FF and hold at SS, the port paths of the hand-off SDC are off by the change in arrival between corners, and the Liberty model of that corner is the view to use.
 
 ``make check-handoff-sdc`` reads each mode's SDC alone in a fresh OpenSTA session on the hand-off netlist and SPEF, and compares the worst slack and the slack at every port, setup at SS and hold at FF, with what the flow's own constraints give on the same layout. It fails on a difference over 0.5 ps or on any message while the SDC is read, an unmatched object above all. One difference is expected and is reported without failing. Where a crossing bounded by ``set_max_delay -ignore_clock_latency`` ends at an output, the flow's budget leaves the clock arrival out and the plain number keeps it. On R2 this affects only the ``apb_pclk`` registers that end a scan chain at ``scan_out``, whose timing against ``clk`` has no meaning outside shift. ``make check-handoff-sdc-case`` raises the west inputs' ``clk`` arrival by 30 ps in a copy of the func SDC (tests/cases/handoff_sdc_late_arrival.tcl), and the check must fail on exactly those 260 ports. On R2 it does, while the worst slack stays at -69.53 ps.
 
