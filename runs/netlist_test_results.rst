@@ -1,8 +1,8 @@
 Scan and MBIST simulation on the final netlist
 ==============================================
 
-These results are from the netlist of run R2, the last layout taken through every stage (RTL of commit
-47a6d97, flow of commit 578467f). Its final database, the netlist that the views stage wrote from it and the
+The release netlist's results (run R6) are in their own section below. The detailed tables are from the
+netlist of run R2 (RTL of commit 47a6d97, flow of commit 578467f). Its final database, the netlist that the views stage wrote from it and the
 stitching report of its scan stage were copied into a build folder of their own, and the make targets ran there
 with the copies marked as up to date, so that nothing upstream was rebuilt:
 
@@ -231,12 +231,43 @@ Each check was seen to fail on a netlist written from R2's database by a script 
 The stuck scan enable passes the shift simulation: ``scan_shift.py`` on the same netlist gave
 ``SCAN SHIFT PASS`` with no wrong bit on any chain, so this fault is seen only by the capture.
 
+Release netlist (R6)
+--------------------
+
+The release run R6 (``make signoff NUM_CORES=13`` in a clean clone of commit b532a2a, runs/r6_release.rst)
+ran the same targets on its own final netlist, ``build/flow/views/rma.v``, and its own stitching report,
+within ``make signoff`` after the sign-off command. All six passed, and each case failed as it should.
+From that run's output:
+
+.. code-block:: text
+
+   scan: 16 chains of 1220 to 1221 flops, 5 lockup latches
+   chain 10: 1220 flops (1171 clk, 49 apb_pclk), 66 bits compared, 0 wrong
+   chain 14: 1221 flops (1007 clk, 214 apb_pclk), 65 bits compared, 0 wrong
+   chain 15: 1221 flops (1002 clk, 219 apb_pclk), 65 bits compared, 0 wrong
+   SCAN SHIFT PASS
+   capture on clk: 32 patterns, 18969 flops on this clock, 624960 bits unloaded, 0 wrong
+     flops of clk that changed at the capture edge: 1179 to 2596 a pattern, 9196 in at least one pattern
+   capture on apb_pclk: 32 patterns, 561 flops on this clock, 624960 bits unloaded, 0 wrong
+     flops of apb_pclk that changed at the capture edge: 2 to 290 a pattern, 516 in at least one pattern
+   SCAN CAPTURE PASS
+   run clean        every macro pass, MBIST cycles 12948 (limit 15000)
+   run tag          macro 2 g_tag[2] 256x32: fail, first failing address 163; the others pass
+   run descriptor   macro 5 g_dsc[1] 256x128: fail, first failing address 77; the others pass
+   run payload      macro 9 g_pay[1] 64x256: fail, first failing address 45; the others pass
+   MBIST NETLIST PASS: 4 runs
+
+The other chains had 0 wrong bits too; the shift case failed on one chain, the capture case on the stuck
+scan enable of ``u_flit_path.u_ingress.input_data[6]``, and the MBIST case with macro 5 reading pass. R6
+has 5 lockup latches where R5 had 7: the stitching orders the chains by location, and R6's placement
+differs from R5's.
+
 Clock-tree netlist of the new RTL
 ---------------------------------
 
-The routing run that follows R4 (RTL of commit 3f644aa, flow of commit 3a85454) was still routing, so we
-wrote a netlist from its clock-tree database with the views stage's ``write_verilog`` command and ran the
-three checks on it with its own stitching report. Routing and the ECO stage can still add buffers, but the
+The routing run that follows R4 (RTL of commit 3f644aa, flow of commit 3a85454) was still routing, so a
+netlist was written from its clock-tree database with the views stage's ``write_verilog`` command and the
+three checks ran on it with its own stitching report. Routing and the ECO stage can still add buffers, but the
 chains, the clock gates and the MBIST logic are those of the new RTL:
 
 .. list-table::
@@ -258,7 +289,6 @@ in 18 of 32 ``clk`` patterns, and the descriptor run with macro 5 reading pass.
 Not run
 -------
 
-- The final layout. None of the targets has run on a routed layout of the RTL of commit 3f644aa.
 - Delays. All three checks are zero-delay simulations, and shift and capture timing are left to sign-off's
   timing in the shift and capture modes.
 - Captures at the shift rate with ``rst_n`` toggled, which the tester uses for the reset paths, and
