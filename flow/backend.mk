@@ -107,8 +107,8 @@ reset-xcheck-case: $(FLOW_BUILD)/synth/rma_synth.v
 # sign-off command, which adds its figures to runs/signoff.csv, and the
 # project's own checks. Every check runs even when one before it fails, and
 # the target fails if any did.
+# flow/netsim.mk adds its scan-capture and mbist-netlist targets to the list.
 OWN_CHECKS := check-scan check-scan-case check-vt check-vt-case scan-shift scan-shift-case \
-  scan-capture scan-capture-case mbist-netlist mbist-netlist-case \
   reset-xcheck reset-xcheck-case ir-check ir-check-case check-handoff-sdc check-handoff-sdc-case
 
 signoff-run: views macro-lib $(FLOW_BUILD)/floorplan/rma_sources.toml
