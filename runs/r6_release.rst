@@ -282,3 +282,40 @@ number but not in depth. The clock-pin slew grew where the router left its short
 clocks, so it is a routing miss as much as a tree miss. R6 is the release because it is the only routed
 layout inside the frozen outline and the only one made from a clean checkout; R5 had fewer router markers
 and 33 ps less hold miss but an outline over the limit.
+
+Own checks
+----------
+
+After the sign-off command, ``make signoff`` ran the project's own checks on R6's layout and netlist (07:25
+to 08:09 UTC); every one passed and each failing case failed as it must:
+
+.. code-block:: text
+
+   scan: 16 chains of 1220 to 1221 flops, 5 lockup latches
+   scan check: clean
+   Vt: 82142 cells, L 81563 SL 579; SLVT 0.7%, limit 32%
+   SCAN SHIFT PASS
+   SCAN CAPTURE PASS
+   MBIST NETLIST PASS: 4 runs                    (12948 cycles, limit 15000)
+   RESET XCHECK PASS: 1061 clk, 186 apb_pclk and 36 TAP shift cycles, no output unknown
+   IR mbist VDD: 100.53 mW (1.25 x 80.43 mW), feed points 81, worst drop 18.61 mV = 2.95% of 0.63 V at clkbuf_0_u_table_path.u_ot.g_entry\[6\].u_entry.entry_clock (362.7180, 51.5700), limit 18.90 mV (3.0%): pass
+   IR mbist VSS: 100.53 mW (1.25 x 80.43 mW), feed points 81, worst drop 17.44 mV = 2.77% of 0.63 V at clkbuf_1_1__f_u_table_path.u_ot.g_entry\[53\].u_entry.entry_clock (362.0160, 50.7600), limit 18.90 mV (3.0%): pass
+   IR write VDD: 58.17 mW (1.25 x 46.53 mW), feed points 81, worst drop 8.58 mV = 1.36% of 0.63 V at hold36962 (194.4270, 24.5700), limit 18.90 mV (3.0%): pass
+   IR write VSS: 58.17 mW (1.25 x 46.53 mW), feed points 81, worst drop 7.99 mV = 1.27% of 0.63 V at place32533 (194.2920, 50.2200), limit 18.90 mV (3.0%): pass
+   IR CHECK PASS
+   mode func     SS setup worst: flow   -114.31 ps, hand-off   -114.31 ps; 1443 ports, largest difference 0.00 ps
+   mode func     FF hold  worst: flow   -117.45 ps, hand-off   -117.45 ps; 1443 ports, largest difference 0.00 ps
+   mode shift    SS setup worst: flow   4744.53 ps, hand-off   4744.53 ps; 1176 ports, largest difference 0.00 ps
+   mode shift    FF hold  worst: flow    -59.72 ps, hand-off    -59.72 ps; 1176 ports, largest difference 0.00 ps
+   HANDOFF SDC PASS (func, shift, capture and mbist at SS and FF)
+
+The own IR check's MBIST case is worst at the table's crowded clock buffers, within 2% of its limit in
+power. The shift hold at FF that the hand-off SDC check reads (-59.72 ps) is the flow's own constraints',
+on the ports; sign-off's worst shift hold (-117.5 ps) is internal, on the table's scan hops. The release
+commit listed scan-capture and mbist-netlist twice among the own checks (flow/netsim.mk already adds them),
+so they ran twice, passing both times; main lists them once since.
+
+The first invocation took 4 h 22 min (01:21 to 05:43 UTC) up to the ECO stage's stop, and the second 2 h 6
+min (06:03 to 08:09), both on 13 threads. ``make signoff`` exits with an error while sign-off fails, and did.
+R6's views (GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, SDC by mode and the pin-order CSV) are in
+its build folder; make rebuilds them from the release commit.

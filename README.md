@@ -7,65 +7,66 @@ the memory-side interconnect on its east edge, with an outstanding-request table
 region revoke it safely. It is one flat ASAP7 block, `rma`, at 1.125 GHz (889 ps) with ten fakeram macros,
 full scan, clock gating, an IEEE 1149.1 TAP and memory BIST.
 
-![routed layout, run R5: cells in blue, macros in grey and M7 signal wiring in violet; the dense M7 at the east end is the outstanding-request table](runs/rma_routed.png)
+![routed layout, run R6 (release 1.0): cells in blue, macros in grey and M7 signal wiring in violet; the dense M7 at the east end is the outstanding-request table](runs/rma_routed.png)
 
-The design is **not signed off**. Run R5 (RTL of commit 3f644aa, flow of commit 4523677) is the last run
-taken to a GDS and through the whole `signoff run`, with `--record`: 23 checks pass, DRC among them (no
-class beyond a stock block's; R2 failed it), and so do function, equivalence, crossings, structure,
-placement, grid, power and IR. Routing (7 markers), LVS (one short), setup (-111.1 ps), hold (-84.2 ps),
-clock-pin slew and port skew, slew and the die area (45,642 um2 against 45,500) fail. Every miss stands in
-signoff/pending with its figure and cause.
+**Release 1.0** is commit b532a2a. `make signoff NUM_CORES=13` from a clean clone of it (run R6,
+runs/r6_release.rst) ended **SIGNOFF FAIL**, so the design is **not signed off**. 24 sign-off checks
+pass, among them function, equivalence, crossings, structure, placement, grid, power, IR and the die area
+(45,457 um2 against 45,500). Routing (35 markers), LVS (6 shorts), DRC (4 markers of two M4 classes
+beyond a stock block's), setup (-114.3 ps), hold (-117.5 ps), slew, clock-pin slew and port skew fail.
+The routing, LVS and DRC misses all lie at two spots of the table where the tree's buffers of its entry
+gates crowd; setup, hold, port skew and the clock-pin slew follow from a clk spread of 183 ps on the
+routed wires and from that crowding; the slew misses are left for the ECO's repairs, which the release
+lacks. Each miss stands in signoff/pending with its figure and cause. The ECO stage's repairs (2,654 hold
+buffers, 100 slew buffers, 105 resized cells) ran but its router stopped on DRT-1231 in its third pass, so
+the release carries the routed database without them (`RMA_ECO_REPAIR=0`, runs/r6_release.rst). The
+release run took 4 h 22 min up to the ECO stage's stop (01:21 to 05:43 UTC) and 2 h 6 min for the rest
+(06:03 to 08:09), on 13 threads. Every own check passed and each of their failing cases failed as it
+must; `make signoff` exits with an error, as it does while sign-off fails.
 
-Since R2 (RTL of commit 47a6d97) the cache port's macro address and the fill start come from flops
-(review findings A1 and A2, commit 3f644aa), the bench covers fills and revocations in a write stream and
-the functional reset step of the production test (A2, A4), the own IR check runs on measured activity
-(A3), and the flow derives the M5 straps from it, pads every cell, delays apb_pclk to clk's insertion for
-shift and saves the router's database after every pass. In R5 the detailed router came down to 23,045,
-2,586, 1,699, 63 and 8 markers after its first five passes (R2: 34,274 and 6,749 after two), and its
-database after the fifth pass was finished without ECO repair. Two of the markers are set by the
-floorplan (stacked tag macros with no gap between them). Setup and hold both follow from a clk spread of
-197 ps on the routed wires, between and within the clock gates' groups. runs/ has the records.
+Since R5 (the last run before the release) the floorplan holds the outline frozen at RTL freeze (R3 to R5
+had grown it to 45,642 um2) and stands stacked macros 0.288 um apart, which took the two markers at the
+tag macros away; the tree builder's sink clusters are held to 25 um and 12 sinks, which cut the tree's
+buffers by 426 and its spread at placement from 140 to 132 ps on R5's placement (120 ps on R6's); the route stage stops after five router
+passes and the ECO stage's router after four. runs/ has the records.
 
-Closed: the RTL and its bench (every run passes on the RTL and on R5's netlists; mutants 30 of 30 and 19
+Closed: the RTL and its bench (every run passes on the RTL and on R6's netlists; mutants 30 of 30 and 19
 of 20), the protocol models, equivalence, clock-domain crossings, the structure of the netlist, scan
-stitching, the shift and capture through every chain and MBIST through the TAP on R5's netlist, DRC, the
-power grid, sign-off's IR drop and the own IR check on R5's layout, the reset check, the SLVT share and the
-hand-off views with their SDC check. Open: the last router markers and the LVS short, the clock tree's
-spread and with it setup, hold, port skew and clock-pin slew, the ECO repairs, and the outline, which the
-floorplan stage must hold at its frozen size (see Open items).
+stitching, the shift and capture through every chain and MBIST through the TAP on the release netlist,
+the power grid, sign-off's IR drop and the own IR check, the reset check, the SLVT share, the outline and
+the hand-off views with their SDC check. Open: the crowding of the table's tree buffers and with it the
+last router markers, the LVS shorts and the two DRC classes; the clock tree's spread on routed wires and
+with it setup, hold, port skew and clock-pin slew; the ECO stage's route (see Open items).
 
 ## Targets and results
 
-Run R2 is the RTL of commit 47a6d97 taken through the flow of commit 578467f (`make views
-RMA_DROUTE_PASSES=1 RMA_ECO_REPAIR=0`, the pass count as that commit read it, which ran two router passes)
-and `signoff run signoff/rma.toml -j 10` at the same commit. R3 and R4 are the RTL of commit 3f644aa
-through the flows of commits 8e6d278 and 5cf6151, up to detailed routing. R5 is the same RTL through the
-flow of commit 4523677 (`make route` stopped in the router's sixth pass, its database after the fifth kept,
-as `RMA_DROUTE_PASSES=5` gives it, then `make views RMA_ECO_REPAIR=0`) and `signoff run signoff/rma.toml
--j 10 --record` at commit 87b4396, whose row is in runs/signoff.csv. Bench figures are those of
-`make test` at commit 87b4396; `.ci/run` passed from a clean clone with an empty HOME at commits 87b4396
-(11.5 min on 6 threads) and 7e9b0f6 (13.6 min on 12 threads, with the frozen outline).
+Run R6 is the release: the RTL of commit 3f644aa (the RTL has not changed since) through the flow of the
+release commit b532a2a, built by `make signoff NUM_CORES=13` from a clean clone, with the ECO stage passed
+through (`RMA_ECO_REPAIR=0`) after its repairs' route stopped (runs/r6_release.rst); `signoff run
+signoff/rma.toml -j 13 --record` within it wrote runs/signoff.csv. R5 is the same RTL through the flow of
+commit 4523677 and `signoff run -j 10 --record` at commit 87b4396 (runs/r5_route.rst); R2 is the frozen RTL
+of commit 47a6d97 through the flow of commit 578467f. Bench figures are those of R6's sign-off run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, func, capture and mbist | 889 ps, WNS >= 0 | -111.1 ps (116 endpoints, TNS -2.38 ns), no ECO repair, from a clk spread of 197 ps on the routed wires; R2: -69.5 ps | R5 at 4523677, sign-off |
-| hold at the fast corner | >= 0 | -84.2 ps (828 endpoints, TNS -10.6 ns), no ECO repair, on scan hops between table entries; R2: -18.6 ps | R5 at 4523677, sign-off |
-| scan shift at 10 ns | met | setup met; hold -73.5 ps at SS on scan hops in the table and -45.9 ps from the counter copy to the APB shadow registers; the handshake synchronizers (R2: -146.6 ps) no longer appear among the worst paths, with apb_pclk 4 ps after clk's mean | R5 at 4523677, sign-off |
+| core clock, slow corner, func, capture and mbist | 889 ps, WNS >= 0 | -114.3 ps (125 endpoints, TNS -3.03 ns), worst from the MBIST expect register to a tag macro's mismatch flop; no ECO repair; clk spread 183 ps on the routed wires; R5: -111.1 ps | R6 at b532a2a, sign-off |
+| hold at the fast corner | >= 0 | -117.5 ps (703 endpoints, TNS -11.8 ns) on scan hops between table entries; no ECO repair; R5: -84.2 ps | R6 at b532a2a, sign-off |
+| scan shift at 10 ns | met | setup met (+4.74 ns at SS); hold -109.6 ps at SS, -117.5 ps at FF on the same scan hops in the table as func | R6 at b532a2a, sign-off |
 | setup and hold uncertainty | 27 ps, 8 ps | in the SDC of every mode | constraints/rma.sdc |
-| request throughput | >= 0.99 flit/cycle | 1.00 | bench run workload; R5 sign-off at 87b4396, and CI `make test` at 87b4396 and 7e9b0f6 |
-| response throughput | >= 0.99 flit/cycle | 1.00 | bench run read_stream; R5 sign-off at 87b4396 |
-| hit latency | <= 9 cycles | 9 (largest over all runs, in the model's traces); at most 8 in a write stream with fills | bench runs bursts and latency_traces; R5 sign-off at 87b4396 (largest 9, mean 7) |
-| MBIST run, all macros | < 15,000 cycles | 12,970 in the bench on RTL and on R5's netlist; 12,948 in the own netlist test through the TAP, which also reads back a fault planted in a tag, a descriptor and a payload macro with its address | R5 sign-off gatesim at 87b4396; R5 `make mbist-netlist` at 87b4396 |
-| standard cells | about 50,000 (ceiling 100,000) | 67,386 synthesized (R2: 66,227), 83,142 placed with taps and fill aside (R2: 82,329) | R5 at 4523677, sign-off |
-| starting utilization | 50% | 50% (core 43,110 um2) in R2; 55% routed in R5 | R2 at 578467f; R5 sign-off at 87b4396 (55.3%) |
-| outline | about 4.5:1, die at most 45,500 um2 | R2: 445.4 x 102.1 um die, 45,457 um2 (core 441.1 x 97.7 um); R3 to R5: 444.9 x 102.6 um, 45,642 um2, over the limit, because the floorplan stage sized the outline from the grown synthesis | R2; R5 at 4523677, sign-off goals |
-| SLVT share | <= 32% of instances | 1.0% in R2; 0.0% at R3's placement; R5 passes `make check-vt` | R2 at 578467f, R3 at 8e6d278, R5 `make check-vt` at 87b4396 |
-| signal layers | M1 to M7 | M2 to M7 used; M8 and M9 carry only the grid | R2 at 578467f to R5 at 4523677 |
-| power | (no target) | 50.7 mW in the workload run (clock 9.8 mW, macros 23.2 mW); own gate-level runs on R2's netlist: write stream 47.7 mW, parallel MBIST 82.7 mW, macros at the specification's figures | R5 sign-off power at 87b4396; own check at 3b3f363 on R2's netlist |
-| static IR drop | <= 3% at 1.25 times the larger of the write stream and MBIST | own check on R5's layout and netlist: parallel MBIST (82.7 mW) VDD 2.70%, VSS 2.86%, worst in the table; write stream (47.9 mW) 1.32%, 1.20%; sign-off at the workload: 0.92% at 1x | R5 `make ir-check` at 87b4396; R5 sign-off ir at 87b4396 |
-| scan chains | 16, within 2% | 16 of 1,220 to 1,221 flops, 7 lockup latches; a shift through every chain and latch passes, and 32 capture patterns on `clk` and on `apb_pclk` unload the netlist's own next state | R5, `make check-scan scan-shift scan-capture` at 87b4396 |
-| routing | no marker | 7 markers in sign-off after five router passes (R2: 6,749 after two), two of them at stacked tag macros that the floorplan leaves no gap between, two shorts to VDD at strap stacks in the table | R5 at 4523677, sign-off |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass, DRC among them (stock classes only; R2 failed it); routing, lvs (1 short), slack, clocks, electrical and the die area fail, each in signoff/pending; runs/signoff.csv has the row | R5 at 4523677, `signoff run -j 10 --record` |
+| request throughput | >= 0.99 flit/cycle | 1.00 | bench run workload; R6 sign-off at b532a2a |
+| response throughput | >= 0.99 flit/cycle | 1.00 | bench run read_stream; R6 sign-off at b532a2a |
+| hit latency | <= 9 cycles | 9 (largest over all runs, in the model's traces); mean 7 in the bench | bench runs bursts and latency_traces; R6 sign-off at b532a2a (largest 9, mean 7) |
+| MBIST run, all macros | < 15,000 cycles | 12,970 in the bench on RTL and on R6's netlist (gatesim); 12,948 in the own netlist test through the TAP on R6's netlist, which also reads back a fault planted in a tag, a descriptor and a payload macro with its first failing address | R6 sign-off at b532a2a; R6 `make mbist-netlist` |
+| standard cells | about 50,000 (ceiling 100,000) | 67,386 synthesized (R2: 66,227), 82,142 placed with taps and fill aside | R6 at b532a2a, sign-off |
+| starting utilization | 50% | 50.2% at the floorplan (core 43,110 um2, held from RTL freeze); 55.2% routed | R6 at b532a2a, floorplan stage and sign-off |
+| outline | about 4.5:1, die at most 45,500 um2 | 445.392 x 102.060 um die, 45,457 um2 (core 441.07 x 97.74 um, 4.51:1), as frozen at RTL freeze; R3 to R5 had 45,642 um2 | R6 at b532a2a, sign-off goals |
+| SLVT share | <= 32% of instances | 0.7% (579 of 82,142 cells) | R6 `make check-vt` at b532a2a |
+| signal layers | M1 to M7 | M2 to M7 used; M8 and M9 carry only the grid | R6 at b532a2a, sign-off |
+| power | (no target) | 49.0 mW in the workload run (clock 8.1 mW, macros 23.2 mW) | R6 sign-off power at b532a2a |
+| static IR drop | <= 3% at 1.25 times the larger of the write stream and MBIST | sign-off at the workload: 0.95% (VDD), 0.88% (VSS) at 1x; own check on R6's layout and netlist: parallel MBIST (80.4 mW) VDD 2.95%, VSS 2.77%, worst at the table's crowded clock buffers; write stream (46.5 mW) 1.36%, 1.27% | R6 sign-off ir; R6 `make ir-check` |
+| scan chains | 16, within 2% | 16 of 1,220 to 1,221 flops, 5 lockup latches; a shift through every chain and latch passes, and 32 capture patterns on `clk` and on `apb_pclk` unload the netlist's own next state | R6, `make check-scan scan-shift scan-capture` at b532a2a |
+| routing | no marker | 35 router markers after five passes (R5: 8), all at two spots of the table where its tree buffers crowd; no marker at the macros | R6 at b532a2a, sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; drc fails (4 markers of two M4 classes, at the same two spots); routing, lvs (6 shorts), slack, clocks and electrical are open, each in signoff/pending; runs/signoff.csv has the row | R6 at b532a2a, `signoff run -j 13 --record` within `make signoff` |
 
 Figures that involve a macro rest on the fakeram abstract views, which have typical timing only and a
 placeholder power model, so they are estimates.
@@ -161,8 +162,9 @@ Each sign-off miss stands in signoff/pending with its figure; the run records ha
   hold at +5.0 ps and 23 slew misses by the flow's own count (36 before; sign-off counted 322 pins on R2)
   after 43 slew buffers and 1,475 hold buffers.
 - The own IR check's MBIST case is the larger one, because the MBIST lock holds the functional reset, which
-  opens every clock gate. On R5's layout the table reads 2.86% on VSS against 3%, so it has 5% of margin
-  in power; the lever is MBIST clock gating, an RTL change not made.
+  opens every clock gate. On R6's layout it reads 2.95% on VDD against 3% (R5: 2.86% on VSS), worst at the
+  clock buffers that crowd in the table, so it has under 2% of margin in power; spreading those buffers
+  and MBIST clock gating (an RTL change not made) are the levers.
 - Mutants: all 30 of the full draw are caught (one more is equivalent) and 19 of 20 of the control draw
   (`signoff run --only mutants` at commit 359d0b1). The one survivor, the idle start's re-read term in the
   cache port, changes no output: the term can be high only in the cycle after an operation used the port,
