@@ -252,7 +252,7 @@ The flow's constraints find the register nearest the mean arrival on the layout 
 
 ``make check-handoff-sdc`` reads each mode's SDC alone in a fresh OpenSTA session on the hand-off netlist and SPEF, and compares the worst slack and the slack at every port, setup at SS and hold at FF, with what the flow's own constraints give on the same layout. It fails on a difference over 0.5 ps or on any message while the SDC is read, an unmatched object above all. One difference is expected and is reported without failing. Where a crossing bounded by ``set_max_delay -ignore_clock_latency`` ends at an output, the flow's budget leaves the clock arrival out and the plain number keeps it. On R2 this affects only the ``apb_pclk`` registers that end a scan chain at ``scan_out``, whose timing against ``clk`` has no meaning outside shift. ``make check-handoff-sdc-case`` raises the west inputs' ``clk`` arrival by 30 ps in a copy of the func SDC (tests/cases/handoff_sdc_late_arrival.tcl), and the check must fail on exactly those 260 ports. On R2 it does, while the worst slack stays at -69.53 ps.
 
-``make views check-handoff`` was run on R2's layout. Every mode passes, the port slacks agree to 0.00 ps in setup and 0.01 ps in hold, and the worst slacks are:
+``make signoff`` ran ``check-handoff-sdc`` on R6's layout (release 1.0). Every mode passes, the port slacks agree to 0.00 ps in setup and in hold, and the worst slacks are:
 
 .. list-table::
    :header-rows: 1
@@ -266,35 +266,35 @@ The flow's constraints find the register nearest the mean arrival on the layout 
      - flow's SDC
      - hand-off SDC
    * - func
-     - -69.53
-     - -69.53
-     - -69.53
-     - -18.63
-     - -18.63
-     - -18.63
+     - -114.31
+     - -114.31
+     - -114.31
+     - -117.45
+     - -117.45
+     - -117.45
    * - shift
-     - 4636.52
-     - 4638.75
-     - 4638.75
-     - -115.43
-     - -115.43
-     - -115.43
+     - 4744.53
+     - 4744.53
+     - 4744.53
+     - -117.45
+     - -59.72
+     - -59.72
    * - capture
-     - -69.53
-     - -69.53
-     - -69.53
-     - -18.63
-     - -18.63
-     - -18.63
+     - -114.31
+     - -114.31
+     - -114.31
+     - -117.45
+     - -117.45
+     - -117.45
    * - mbist
-     - -69.53
-     - -69.53
-     - -69.53
-     - -18.63
-     - -18.63
-     - -18.63
+     - -114.31
+     - -114.31
+     - -114.31
+     - -117.45
+     - -117.45
+     - -117.45
 
-The flow's figures match sign-off's except in shift setup, 2.2 ps apart at 4.6 ns of slack. Sign-off times its own extraction and its own copies of the sequential libraries, and the difference has not been traced.
+The flow's figures match sign-off's except in shift hold, where the flow's shift constraints read -59.72 ps against sign-off's -117.45 ps on the table's scan hops; on R2 the three agreed in shift hold (-115.43 ps) and differed by 2.2 ps in shift setup. The difference has not been traced, and sign-off's figure is the one that holds.
 
 Power
 -----

@@ -310,8 +310,8 @@ to 08:09 UTC); every one passed and each failing case failed as it must:
    HANDOFF SDC PASS (func, shift, capture and mbist at SS and FF)
 
 The own IR check's MBIST case is worst at the table's crowded clock buffers, within 2% of its limit in
-power. The shift hold at FF that the hand-off SDC check reads (-59.72 ps) is the flow's own constraints',
-on the ports; sign-off's worst shift hold (-117.5 ps) is internal, on the table's scan hops. The release
+power. The worst shift hold at FF that the hand-off SDC check reads from the flow's own constraints (-59.72 ps)
+differs from sign-off's (-117.5 ps, on the table's scan hops); the difference was not traced in this run. The release
 commit listed scan-capture and mbist-netlist twice among the own checks (flow/netsim.mk already adds them),
 so they ran twice, passing both times; main lists them once since.
 
