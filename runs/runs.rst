@@ -158,6 +158,18 @@ with placement or global-route parasitics as the stage column says.
      - 23,790 (with the macros)
      - 55%
 
+   * - C5
+     - 3f644aa, R6's placement, tree stage with each clock gate at the register nearest its registers' mean (not kept)
+     - clock tree, before repair
+     - -284.4 (before repair; R6's tree -283.5)
+     - -37.1
+     - not run
+     - -66.0 (FF, before repair; R6's tree -68.4)
+     - not run
+     - not run; tree buffers still 32 to a 4 x 4 um bin at 360-364 x 48-52 um, as in R6
+     - not measured
+     - not measured
+
    * - C3
      - 3f644aa, R5's placement with a trial tree step (not kept)
      - clock tree, stopped in its repair
@@ -209,5 +221,5 @@ Records
 - `E3 and R3: routability, the derived grid and the cache port from flops <r3_routability.rst>`_
 - `R4: channel straps and the table's density screen <r4_density_screen.rst>`_
 - `R5: detailed routing with a database after every pass <r5_route.rst>`_ (C3 is its section on balancing the gate groups)
-- `R6: release 1.0 from a clean checkout <r6_release.rst>`_ (with the trials C4 and E5)
+- `R6: release 1.0 from a clean checkout <r6_release.rst>`_ (with the trials C4, E5 and C5)
 - `Scan and MBIST simulation on the final netlist <netlist_test_results.rst>`_

@@ -53,18 +53,18 @@ of commit 47a6d97 through the flow of commit 578467f. Bench figures are those of
 | core clock, slow corner, func, capture and mbist | 889 ps, WNS >= 0 | -114.3 ps (125 endpoints, TNS -3.03 ns), worst from the MBIST expect register to a tag macro's mismatch flop; no ECO repair; clk spread 183 ps on the routed wires; R5: -111.1 ps | R6 at b532a2a, sign-off |
 | hold at the fast corner | >= 0 | -117.5 ps (703 endpoints, TNS -11.8 ns) on scan hops between table entries; no ECO repair; R5: -84.2 ps | R6 at b532a2a, sign-off |
 | scan shift at 10 ns | met | setup met (+4.74 ns at SS); hold -109.6 ps at SS, -117.5 ps at FF on the same scan hops in the table as func | R6 at b532a2a, sign-off |
-| setup and hold uncertainty | 27 ps, 8 ps | in the SDC of every mode | constraints/rma.sdc |
+| setup and hold uncertainty | 27 ps, 8 ps | in the SDC of every mode | constraints/rma.sdc at b532a2a; R6 sign-off sdc check |
 | request throughput | >= 0.99 flit/cycle | 1.00 | bench run workload; R6 sign-off at b532a2a |
 | response throughput | >= 0.99 flit/cycle | 1.00 | bench run read_stream; R6 sign-off at b532a2a |
 | hit latency | <= 9 cycles | 9 (largest over all runs, in the model's traces); mean 7 in the bench | bench runs bursts and latency_traces; R6 sign-off at b532a2a (largest 9, mean 7) |
-| MBIST run, all macros | < 15,000 cycles | 12,970 in the bench on RTL and on R6's netlist (gatesim); 12,948 in the own netlist test through the TAP on R6's netlist, which also reads back a fault planted in a tag, a descriptor and a payload macro with its first failing address | R6 sign-off at b532a2a; R6 `make mbist-netlist` |
+| MBIST run, all macros | < 15,000 cycles | 12,970 in the bench on RTL and on R6's netlist (gatesim); 12,948 in the own netlist test through the TAP on R6's netlist, which also reads back a fault planted in a tag, a descriptor and a payload macro with its first failing address | R6 sign-off at b532a2a; R6 `make mbist-netlist` at b532a2a |
 | standard cells | about 50,000 (ceiling 100,000) | 67,386 synthesized (R2: 66,227), 82,142 placed with taps and fill aside | R6 at b532a2a, sign-off |
 | starting utilization | 50% | 50.2% at the floorplan (core 43,110 um2, held from RTL freeze); 55.2% routed | R6 at b532a2a, floorplan stage and sign-off |
 | outline | about 4.5:1, die at most 45,500 um2 | 445.392 x 102.060 um die, 45,457 um2 (core 441.07 x 97.74 um, 4.51:1), as frozen at RTL freeze; R3 to R5 had 45,642 um2 | R6 at b532a2a, sign-off goals |
 | SLVT share | <= 32% of instances | 0.7% (579 of 82,142 cells) | R6 `make check-vt` at b532a2a |
 | signal layers | M1 to M7 | M2 to M7 used; M8 and M9 carry only the grid | R6 at b532a2a, sign-off |
 | power | (no target) | 49.0 mW in the workload run (clock 8.1 mW, macros 23.2 mW) | R6 sign-off power at b532a2a |
-| static IR drop | <= 3% at 1.25 times the larger of the write stream and MBIST | sign-off at the workload: 0.95% (VDD), 0.88% (VSS) at 1x; own check on R6's layout and netlist: parallel MBIST (80.4 mW) VDD 2.95%, VSS 2.77%, worst at the table's crowded clock buffers; write stream (46.5 mW) 1.36%, 1.27% | R6 sign-off ir; R6 `make ir-check` |
+| static IR drop | <= 3% at 1.25 times the larger of the write stream and MBIST | sign-off at the workload: 0.95% (VDD), 0.88% (VSS) at 1x; own check on R6's layout and netlist: parallel MBIST (80.4 mW) VDD 2.95%, VSS 2.77%, worst at the table's crowded clock buffers; write stream (46.5 mW) 1.36%, 1.27% | R6 sign-off ir at b532a2a; R6 `make ir-check` at b532a2a |
 | scan chains | 16, within 2% | 16 of 1,220 to 1,221 flops, 5 lockup latches; a shift through every chain and latch passes, and 32 capture patterns on `clk` and on `apb_pclk` unload the netlist's own next state | R6, `make check-scan scan-shift scan-capture` at b532a2a |
 | routing | no marker | 35 router markers after five passes (R5: 8), all at two spots of the table where its tree buffers crowd; no marker at the macros | R6 at b532a2a, sign-off |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; drc fails (4 markers of two M4 classes, at the same two spots); routing, lvs (6 shorts), slack, clocks and electrical are open, each in signoff/pending; runs/signoff.csv has the row | R6 at b532a2a, `signoff run -j 13 --record` within `make signoff` |
