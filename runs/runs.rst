@@ -166,7 +166,8 @@ with placement or global-route parasitics as the stage column says.
      - not run
      - -66.0 (FF, before repair; R6's tree -68.4)
      - not run
-     - not run; tree buffers still 32 to a 4 x 4 um bin at 360-364 x 48-52 um, as in R6
+     - not run
+     - tree buffers still 32 to a 4 x 4 um bin at 360-364 x 48-52 um, as in R6
      - not measured
      - not measured
 
