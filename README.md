@@ -46,7 +46,7 @@ through (`RMA_ECO_REPAIR=0`) after its repairs' route stopped (runs/r6_release.r
 signoff/rma.toml -j 13 --record` within it wrote runs/signoff.csv. R5 is the same RTL through the flow of
 commit 4523677 and `signoff run -j 10 --record` at commit 87b4396 (runs/r5_route.rst); R2 is the frozen RTL
 of commit 47a6d97 through the flow of commit 578467f. Bench figures are those of R6's sign-off run.
-`.ci/run` passed from a clean clone with an empty HOME at commit 994763c (13.4 min on 12 threads).
+`.ci/run` passed from a clean clone with an empty HOME at commits 994763c (13.4 min on 12 threads) and b4fc07f (12.6 min).
 
 | target | specification | measured | run |
 |---|---|---|---|
