@@ -24,7 +24,7 @@ $(eval $(call stage,place/4_scan,$(FLOW_BUILD)/place/3_detail.odb,scan_stitch))
 $(eval $(call stage,cts/2_repair,$(FLOW_BUILD)/place/4_scan.odb,cts,$(BACKEND_FILES)))
 $(eval $(call stage,route/1_global,$(FLOW_BUILD)/cts/2_repair.odb,global_route,$(BACKEND_FILES)))
 $(eval $(call stage,route/2_detail,$(FLOW_BUILD)/route/1_global.odb,detail_route,$(BACKEND_FILES)))
-$(eval $(call stage,eco/1_eco,$(FLOW_BUILD)/route/2_detail.odb,eco,$(BACKEND_FILES) $(MODE_SDC_FILES)))
+$(eval $(call stage,eco/1_eco,$(FLOW_BUILD)/route/2_detail.odb,eco,flow/eco_clock.tcl $(BACKEND_FILES) $(MODE_SDC_FILES)))
 $(eval $(call stage,final/rma_final,$(FLOW_BUILD)/eco/1_eco.odb,finish,$(BACKEND_FILES)))
 
 # Written by the stages beside their databases

@@ -1,11 +1,27 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
+# TYPICAL CORNER
+# Sign-off limits the clock-pin slew at the typical corner, where the clock
+# steps below measure it. The scene also takes part in the repairs.
+foreach vt {LVT SLVT} {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_TT_nldm_2*.lib*]] {
+    read_liberty $lib
+  }
+}
 read_fast_corner
+set typical $macro_masters
+foreach lib [get_libs asap7sc7p5t_*] {
+  if {[string match *_TT_* [$lib name]]} {
+    lappend typical [$lib name]
+  }
+}
+define_scene typ -mode default -liberty $typical
+
 load_stage route/2_detail
 set ::clock_tree_built 1
 set_routing_layers -signal $signal_layers -clock $signal_layers
-foreach scene {slow fast} {
+foreach scene {slow fast typ} {
   read_spef -corner $scene $build/route/rma.spef
 }
 
@@ -42,16 +58,10 @@ if {$repair} {
 }
 
 # MODES
-# The repairs run on the functional constraints. Capture and MBIST add no
-# hold check to them beyond the reset bypass, which capture holds at 1.
-# Shift is judged in a session of its own by the stage's timing reports: a
-# second read_sdc adds to the constraints in force rather than replacing
-# them, so shift read after the functional constraints kept their false hold
-# paths between clk and apb_pclk. Read first, on R2's routed database, it
-# gave the sign-off's -146.6 ps, and 63 hold buffers mended it, but the
-# functional repair that followed then stopped on a net of those buffers
-# (RSZ-0074, no global route to one of its pins). The cause of the shift
-# misses, apb_pclk ahead of clk, is corrected in the tree instead.
+# The repairs run on the functional constraints, and then hold is repaired
+# once more with the constraints switched to shift (see there). Capture and
+# MBIST add no hold check to the functional constraints beyond the reset
+# bypass, which capture holds at 1.
 read_sdc $root/constraints/rma_flow.sdc
 puts "routed, before the ECO"
 report_corners
@@ -70,6 +80,8 @@ if {!$misses || !$repair} {
   exit
 }
 
+source $root/flow/eco_clock.tcl
+
 # Slew and load at the routed parasitics, with scan_en and test_mode free,
 # then setup, hold at both corners, and setup again after the hold buffers.
 # Behind a port held by case analysis a net is constant and the repair
@@ -82,7 +94,7 @@ if {!$misses || !$repair} {
 # of extracted and estimated wires (trial, not yet a run of the stage).
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 30 -cap_margin 20
-read_sdc $root/constraints/rma_flow.sdc
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 # The margins cover the reroute of the touched nets: in R7, with 5 ps, hold
 # came out at +0.3 ps at the fast corner on the extracted wires (1,477 hold
 # buffers; with 10 ps, 3,991 buffers and +2.9 ps). Pin swaps are left out,
@@ -90,6 +102,40 @@ read_sdc $root/constraints/rma_flow.sdc
 # one of its nets from M5 and M6 down to M2 and M3.
 repair_timing -setup -repair_tns 100 -setup_margin 10 -skip_pin_swap
 repair_timing -hold -hold_margin 10
+repair_timing -setup -repair_tns 100 -setup_margin 10 -skip_pin_swap
+
+# SHIFT HOLD
+# In shift the tester drives clk and apb_pclk from one scan clock, so the
+# crossings between them, false for hold in the other modes, have a hold
+# check. In R7 they missed it by up to 64.6 ps at the fast corner (336
+# endpoints at the slow one). The constraints are switched in place, since a
+# second read_sdc adds to those in force. scan_en and test_mode stay free: a
+# clock gate whose test enable is held at 1 passes no rising edge in
+# OpenSTA, which would leave the gated registers of every crossing untimed.
+# Switched so, R7's final database gave the sign-off's shift figures (-45.0
+# ps at SS, 335 endpoints; -66.1 ps at FF, 326 endpoints, after the clock
+# steps above). The smaller margin keeps the buffer count down: on that
+# database, 1,158 buffers at 10 ps.
+foreach {from to} {clk apb_pclk apb_pclk clk} {
+  unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+}
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports {scan_en test_mode}]
+puts "shift, before its hold repair"
+report_corners
+repair_timing -hold -hold_margin 5
+
+create_clock -name clk -period 889 [get_ports clk]
+create_clock -name apb_pclk -period 5000 [get_ports apb_pclk]
+set_propagated_clock [all_clocks]
+foreach {from to} {clk apb_pclk apb_pclk clk} {
+  set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "functional, after the shift hold repair"
+report_corners
 repair_timing -setup -repair_tns 100 -setup_margin 10 -skip_pin_swap
 
 # Only new and resized cells move when the placement is legalized; a cell
@@ -194,7 +240,9 @@ puts "detailed route: [drc_count $violations] markers, after $attempts retries"
 write_db $build/eco/1_eco.odb
 
 extract_corners $build/eco/rma.spef
+read_spef -corner typ $build/eco/rma.spef
 puts "after the ECO"
+report_clock_pins 60
 report_clock_arrivals {clk apb_pclk}
 report_corners
 report_design_area
