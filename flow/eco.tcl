@@ -1,5 +1,27 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] eco_clock.tcl]
+
+# ROUNDS
+# The first round repairs the routed database on the route stage's wires.
+# The second repairs the first round's result on its own extracted wires:
+# in R8 the first round's hold repair, judged on the old wires of the clock
+# nets that its clock steps changed, left -24.3 ps at the fast corner once
+# they were routed again.
+if {![info exists eco_round]} {
+  set eco_round 1
+}
+if {$eco_round == 1} {
+  set previous route/2_detail
+  set previous_spef $build/route/rma.spef
+  set previous_drc $build/route/drc.rpt
+  set suffix ""
+} else {
+  set previous eco/[expr {$eco_round - 1}]_eco
+  set previous_spef $build/eco/rma.spef
+  set previous_drc $build/eco/drc.rpt
+  set suffix _$eco_round
+}
 
 # TYPICAL CORNER
 # Sign-off limits the clock-pin slew at the typical corner, where the clock
@@ -18,11 +40,11 @@ foreach lib [get_libs asap7sc7p5t_*] {
 }
 define_scene typ -mode default -liberty $typical
 
-load_stage route/2_detail
+load_stage $previous
 set ::clock_tree_built 1
 set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach scene {slow fast typ} {
-  read_spef -corner $scene $build/route/rma.spef
+  read_spef -corner $scene $previous_spef
 }
 
 # STATE BEFORE THE REPAIRS
@@ -74,13 +96,16 @@ foreach kind {max_slew max_capacitance} {
 # does one whose repairs make leaves off (RMA_ECO_REPAIR=0)
 if {!$misses || !$repair} {
   puts "no repair ($misses misses, repair [expr {$repair ? {on} : {off}}]): the routed database is kept"
-  file copy -force $build/route/drc.rpt $build/eco/drc.rpt
-  write_db $build/eco/1_eco.odb
-  extract_corners $build/eco/rma.spef
+  file copy -force $previous_drc $build/eco/drc$suffix.rpt
+  write_db $build/eco/${eco_round}_eco.odb
+  extract_corners $build/eco/rma$suffix.spef
   exit
 }
 
-source $root/flow/eco_clock.tcl
+if {$eco_round == 1} {
+  repair_clock_tree
+}
+report_clock_pins 60
 
 # Slew and load at the routed parasitics, with scan_en and test_mode free,
 # then setup, hold at both corners, and setup again after the hold buffers.
@@ -192,16 +217,16 @@ foreach net [dict keys $touched] {
 }
 puts "nets routed again: [dict size $touched]"
 
-global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
-set violations $build/eco/drc.rpt
+global_route -end_incremental -congestion_report_file $build/eco/congestion$suffix.rpt
+set violations $build/eco/drc$suffix.rpt
 # Saved after every pass, as in the detailed-route stage. On a routed
 # database the router keeps every net that has its wires and routes the nets
 # the repairs touched, then rips up at its markers. Each pass visits the
 # whole block. On R7's route, with 1,477 hold buffers and 3,016 nets routed
 # again, its four passes took 10.4, 11.3, 1.4 and 1.1 minutes on 13 threads
 # and left 3,296, 217, 180 and 9 markers, so it now runs eight.
-file mkdir $build/eco/passes
-detailed_route_debug -snapshot_dir $build/eco/passes
+file mkdir $build/eco/passes$suffix
+detailed_route_debug -snapshot_dir $build/eco/passes$suffix
 set_debug_level DRT snapshot 1
 #
 # The router can stop with DRT-1231 on a pin of a cell that the repairs did
@@ -237,10 +262,10 @@ while 1 {
   puts "DRT-1231 on $name/$term: $unrouted nets of the cell lose their wires, route attempt [expr {$attempts + 1}]"
 }
 puts "detailed route: [drc_count $violations] markers, after $attempts retries"
-write_db $build/eco/1_eco.odb
+write_db $build/eco/${eco_round}_eco.odb
 
-extract_corners $build/eco/rma.spef
-read_spef -corner typ $build/eco/rma.spef
+extract_corners $build/eco/rma$suffix.spef
+read_spef -corner typ $build/eco/rma$suffix.spef
 puts "after the ECO"
 report_clock_pins 60
 report_clock_arrivals {clk apb_pclk}
