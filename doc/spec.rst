@@ -514,13 +514,15 @@ Placement and routing
 - Global placement is timing- and routability-driven, with a target density at the padded utilization, so the cells spread evenly. A density screen over the outstanding-request table (run R4) thinned the table to half the density of the other logic but did not lower the router's markers and slowed its second pass, so it was taken out again.
 - Global routing keeps back 65% of M2, 55% of M3, 40% of M4, 30% of M5 and 10% of M6 and M7, so that the long nets move up to M5 to M7 and the lower layers are left to pin access and the grid's via stacks. Signals and clocks use M2 to M7.
 - Hold is repaired after the tree on placement parasitics and in the ECO stage on the extracted wires of the route that ships; setup is repaired at the tree, at global route and in the ECO stage.
+- The ECO stage runs in two rounds. Each repairs slew, setup and hold on the functional constraints, then hold with the constraints switched to shift, and routes the touched nets again; the second round works on the first round's extracted wires, so the hold buffers of the route that ships are judged on its own wires.
 
 Clocking
 --------
 
 - The ``clk`` root is the south-middle pin. A balanced trunk runs along the strip on M6 and M7 with eight taps an eighth of the core width apart, and CTS builds the tree below each tap.
 - Each clock gate is copied once for each cluster of at most 12 of its registers and 20 um across, and each copy, an ICGx5 beside its cluster, drives its registers without a tree; CTS builds the trees from the taps to the registers and to the gate copies. With one gate and one tree a table entry, whose registers spread over the whole table, the trees of all entries met at the table's centre (R6: 32 clock cells in one 4 x 4 um bin, and 28 of its 35 router markers).
-- The ten macro clock pins are hung on the register tree after CTS, so each macro is balanced with the registers that launch its inputs and capture its outputs.
+- The ten macro clock pins are hung on the register tree after CTS, so each macro is balanced with the registers that launch its inputs and capture its outputs. Where that leaves a register on the same leaf net over 50 ps of clock slew at TT, the ECO stage gives the macro pin a buffer of its own beside the leaf driver (eight of ten in R8).
+- The ECO stage also raises the drive of every tree buffer whose sinks see more than 50 ps at TT, up to BUFx24, and of the leaf driver of every port register more than 40 ps after the mean clock arrival, which keeps the sign-off limits of 60 ps and 44.45 ps with some margin for the rerouted clock nets.
 - The trunk is estimated with M5 resistance.
 - ``apb_pclk`` and ``tap_tck`` drive small local trees near the APB registers and the TAP.
 - In shift all clocks run at 10 ns (``tap_tck`` at 20 ns) from one scan clock. Delay buffers at the root of ``apb_pclk`` bring its mean insertion to that of ``clk`` at the slow corner, since the handshake synchronizers and ``scan_out`` see the difference as skew (R2 missed shift hold by 146.6 ps with ``apb_pclk`` 151 ps early). The lockup latches cover what remains where chains cross.

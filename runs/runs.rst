@@ -257,6 +257,18 @@ with placement or global-route parasitics as the stage column says.
      - 85,488 cells with taps and fill aside; 6,236 hold buffers at the tree and 3,991 in the ECO
      - 24,380 (with the macros, after the ECO)
      - 57%
+   * - R8
+     - 3f644aa, flow of commit 64dfca7 (clock steps and shift hold in the ECO stage), from R7's route
+     - GDS and full sign-off, with the ECO's repairs
+     - -95.8 (sign-off, 72 endpoints; -98.4 on the route before the ECO, -59.3 at the ECO's repair)
+     - -1.78
+     - -95.8
+     - -24.3 (FF, 74 endpoints) in func, capture and mbist and in shift, at the ingress FIFO's entries; shift crossings -1.7 (SS, 5 endpoints)
+     - 0
+     - 15,179, 683, 405, 13, 2, 2 and 0 router markers in the ECO's route of 10,000 nets; sign-off DRC stock classes only, LVS clean
+     - 86,406 cells with taps and fill aside; 3,966 functional and 626 shift hold buffers in the ECO
+     - 24,465 (with the macros, after the ECO)
+     - 57%
 
 The outline of P1 to P3 and C1 is 446.2 x 102.1 um (core 441.9 x 97.7 um, 4.52:1), and of C2 and R2, on the
 frozen RTL, 445.4 x 102.1 um (core 441.1 x 97.7 um), each set from the synthesized area at 50% utilization. Shift mode (10 ns) has more than 4.9 ns of slack in every run.
@@ -274,4 +286,5 @@ Records
 - `R5: detailed routing with a database after every pass <r5_route.rst>`_ (C3 is its section on balancing the gate groups)
 - `R6: release 1.0 from a clean checkout <r6_release.rst>`_ (with the trials C4, E5 and C5)
 - `R7: clock gates by cluster <r7_clock_gates.rst>`_ (with the trials C6 to C8)
+- `R8 and R9: clock steps and shift hold in the ECO stage <r8_clock_steps.rst>`_
 - `Scan and MBIST simulation on the final netlist <netlist_test_results.rst>`_

@@ -7,80 +7,76 @@ the memory-side interconnect on its east edge, with an outstanding-request table
 region revoke it safely. It is one flat ASAP7 block, `rma`, at 1.125 GHz (889 ps) with ten fakeram macros,
 full scan, clock gating, an IEEE 1149.1 TAP and memory BIST.
 
-![routed layout, run R7: cells in blue, macros in grey and M7 signal wiring in violet; the dense M7 at the east end is the outstanding-request table](runs/rma_routed.png)
+![routed layout, run R8: cells in blue, macros in grey and M7 signal wiring in violet; the dense M7 at the east end is the outstanding-request table](runs/rma_routed.png)
 
 **Release 1.0** is commit b532a2a (run R6, runs/r6_release.rst). It ended **SIGNOFF FAIL**, and the design
 is **not signed off**.
 
-The latest full run is **R7** (runs/r7_clock_gates.rst): the same RTL (commit 3f644aa) through the flow of
-commit 7d1c9b5, from R6's placement, with `make signoff NUM_CORES=13`. It ended **SIGNOFF FAIL**: 24
-checks pass, and slack, clocks and electrical are open. Routing, DRC and LVS failed only because their
-pending rows no longer matched anything, as the tool's messages said. With those rows removed (the pending
-rows of commit f5e712b), `signoff run --only routing,lvs,drc,clocks,slack,electrical` on R7's build
-passed routing, DRC and LVS. Since R6:
+The latest full run is **R8** (runs/r8_clock_steps.rst): the RTL of commit 3f644aa through the flow of
+commit 64dfca7, from R7's route, with `make signoff NUM_CORES=13`. It ended **SIGNOFF FAIL**: 27 checks
+pass, slack and electrical are open, and clocks failed only because its pending row no longer matched
+anything, as the tool's message said. Since R7:
 
-- The route converged: no router marker after the route stage's five passes (37 minutes against R6's
-  2 h 26 min) and none after the ECO stage.
-- LVS is clean and DRC has no class beyond a stock block's.
-- Hold is met in func, capture and MBIST at every corner.
-- The clk spread on the routed wires fell from 183 to 111 ps.
-- Port skew fell from 70.2 to 49.7 ps, against a limit of 44.45 ps.
-- Clock-pin slew fell from 374 to 76 ps, against a limit of 60 ps.
-
-The cause was the tree builder's stacking of the clock cells of the table's entry gates. Each clock gate
-is now copied for every cluster of at most 12 of its registers, and each copy drives its cluster without a
-tree (trials C6 to C8).
+- Clocks are closed: clock-pin slew 45.1 ps at TT against 60 ps (R7: 76.3 ps), and port skew 33.4 ps
+  against 44.45 ps (R7: 49.7 ps). The ECO stage gives a macro clock pin a buffer of its own where its long
+  wire slowed a register on the same leaf net, and strengthens tree buffers and the leaf drivers of late
+  port registers, measuring at TT.
+- Shift hold on the crossings between `clk` and `apb_pclk` went from -64.6 ps at FF (336 endpoints) to
+  -1.7 ps at SS (5 endpoints). The ECO stage now repairs hold in shift too, with the constraints switched
+  in place.
+- Slew: 20 pins over at SS, worst 399.6 ps (R7: 46 pins, worst 784 ps), and no load miss.
+- Routing, DRC and LVS stay clean.
 
 Still open:
 
-- Setup: -129.7 ps at 17 endpoints. The ECO's pin swaps rerouted a net of the worst path onto M2 and M3.
-- Shift hold: -64.6 ps on the clk and apb_pclk crossings, which the ECO, repairing function only, does
-  not see.
-- Slew: 46 pins over. The worst are behind the reset bypass's test_mode gate, a net the repair skipped as
-  constant.
-- Port skew and clock-pin slew, at the figures above.
+- Setup: -95.8 ps at 72 endpoints, worst from the ingress FIFO's read index to `hdr_valid`, where the
+  FIFO's head is read and its header decoded in one cycle over nets that cross the west half twice.
+- Hold: -24.3 ps at FF at the ingress FIFO's entries. The first ECO round repaired hold on the old wires
+  of the clock nets its clock steps then changed, and those nets were routed again.
+- Slew: the 20 pins above, behind small buffers that the ECO's slew repair placed on estimated wires.
 
-The ECO stage's changes for setup and slew (commit a99733d) have not yet run. Each miss stands in
-signoff/pending with its figure and cause.
+Commit 1042942 adds a second ECO round that repairs on the first round's extracted wires; it has not run
+through sign-off. Each miss stands in signoff/pending with its figure and cause.
 
-Closed: the RTL and its bench (every bench run passes on the RTL and on R7's netlist in R7's sign-off;
-mutants 30 of 30 and 19 of 20 at commit 359d0b1, and the mutants check passed in R7), the protocol models, equivalence,
-clock-domain crossings, the structure of the netlist, scan stitching, the power grid, sign-off's IR drop,
-the SLVT share, the outline, the hand-off views with their SDC check, and, in R7, routing, DRC and LVS.
+Closed: the RTL and its bench (every bench run passes on the RTL and on R8's netlist in R8's sign-off;
+mutants 30 of 30 and 19 of 20 in R8's sign-off), the protocol models, equivalence, clock-domain crossings,
+the structure of the netlist, scan stitching, the power grid, sign-off's IR drop, the SLVT share, the
+outline, the hand-off views with their SDC check, routing, DRC and LVS (R7 and R8), and clocks (R8).
 
 ## Targets and results
 
-Run R7 is the RTL of commit 3f644aa (the RTL has not changed since) through the flow of commit 7d1c9b5,
-begun from R6's placement (the stages before the tree were copied from R6's build with their stamps, which
-matched), built by `make signoff NUM_CORES=13` in a clean clone (runs/r7_clock_gates.rst); `signoff run
-signoff/rma.toml -j 13 --record` within it wrote runs/signoff.csv. The netlist simulations of the own
-checks stopped there on a missing ICGx5 model and were run again at commit 771f9f6. R6 is the release run
-(runs/r6_release.rst); R2 is the frozen RTL of commit 47a6d97 through the flow of commit 578467f. Bench
-figures are those of R7's sign-off run. `.ci/run` passed from a clean clone with an empty HOME at commits
-994763c (13.4 min on 12 threads), b4fc07f (12.6 min), 41a77be (12.8 min on 10 threads) and 3f6db17 (14.0 min on 13 threads).
+Run R8 is the RTL of commit 3f644aa (the RTL has not changed since) through the flow of commit 64dfca7,
+begun from R7's route (the stages before the ECO were copied from R7's build with their stamps, which
+matched), built by `make signoff NUM_CORES=13` in a clean clone (runs/r8_clock_steps.rst); `signoff run
+signoff/rma.toml -j 13 --record` within it wrote runs/signoff.csv, and the own checks ran after it in the
+same command. R7 is the run before (runs/r7_clock_gates.rst), R6 the release run (runs/r6_release.rst), and
+R2 the frozen RTL of commit 47a6d97 through the flow of commit 578467f. Bench figures are those of R8's
+sign-off run. `.ci/run` passed from a clean clone with an empty HOME at commits 994763c (13.4 min on 12
+threads), b4fc07f (12.6 min), 41a77be (12.8 min on 10 threads) and 3f6db17 (14.0 min on 13 threads).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, func, capture and mbist | 889 ps, WNS >= 0 | -129.7 ps (17 endpoints, TNS -0.50 ns), worst from the ingress FIFO's read index to `hdr_valid`: the ECO's pin swaps rerouted a net of that path onto M2 and M3 (-98.4 ps on the route before the ECO by the flow's extraction); R6: -114.3 ps | R7 at 7d1c9b5, sign-off |
-| hold at the fast corner | >= 0 | met in func, capture and mbist at SS, TT and FF (3,991 ECO hold buffers); R6: -117.5 ps at 703 endpoints | R7 at 7d1c9b5, sign-off |
-| scan shift at 10 ns | met | setup met; hold -48.3 ps at SS, -57.5 ps at TT, -64.6 ps at FF (336 endpoints at SS) on the crossings between `clk` and `apb_pclk`, which only shift times and the ECO does not repair | R7 at 7d1c9b5, sign-off |
-| setup and hold uncertainty | 27 ps, 8 ps | in the SDC of every mode | constraints/rma.sdc; R7 sign-off sdc check |
-| request throughput | >= 0.99 flit/cycle | 1.00 | bench run workload; R7 sign-off |
-| response throughput | >= 0.99 flit/cycle | 1.00 | bench run read_stream; R7 sign-off |
-| hit latency | <= 9 cycles | 9 (largest over all runs, in the model's traces); mean 7 in the bench | bench runs bursts and latency_traces; R7 sign-off (mean 7) |
-| MBIST run, all macros | < 15,000 cycles | 12,970 in the bench on RTL and on R7's netlist (gatesim); 12,948 in the own netlist test through the TAP on R7's netlist, which also reads back a fault planted in a tag, a descriptor and a payload macro with its first failing address (tag 2 at 163, descriptor 5 at 77, payload 9 at 45) | R7 sign-off; `make mbist-netlist` on R7 at 771f9f6 |
-| standard cells | about 50,000 (ceiling 100,000) | 67,386 synthesized, 85,488 placed with taps and fill aside (R6: 82,142) | R7 at 7d1c9b5, `make check-vt` |
-| starting utilization | 50% | 50.2% at the floorplan (core 43,110 um2, held from RTL freeze); 57% after the ECO (24,380 um2 with the macros) | R7, floorplan stage and ECO stage |
-| outline | about 4.5:1, die at most 45,500 um2 | 445.392 x 102.060 um die, 45,457 um2 (core 441.07 x 97.74 um, 4.51:1), as frozen at RTL freeze | R7 at 7d1c9b5, sign-off goals |
-| SLVT share | <= 32% of instances | 0.5% (428 of 85,488 cells) | R7 `make check-vt` at 7d1c9b5 |
-| signal layers | M1 to M7 | M2 to M7 used; M8 and M9 carry only the grid | R7 at 7d1c9b5, sign-off |
-| power | (no target) | 54.6 mW in the workload run (R6: 49.0 mW); the 2,643 gate copies and 3,991 ECO hold buffers add to the clock and cell power | R7 sign-off power at 7d1c9b5 |
-| static IR drop | <= 3% at 1.25 times the larger of the write stream and MBIST | sign-off at the workload: 1.29% (VDD), 1.11% (VSS) at 1x; own check on R7's layout and netlist: parallel MBIST (72.7 mW) VDD 2.38%, VSS 2.32%, worst at hold buffers near x 195 um; write stream (51.0 mW) 1.69%, 1.47%; R6: 2.95% and 2.77% in MBIST, worst at the table's crowded clock buffers | R7 sign-off ir at 7d1c9b5; `make ir-check` on R7 at 771f9f6 |
-| scan chains | 16, within 2% | 16 of 1,220 to 1,221 flops, 5 lockup latches; a shift through every chain and latch passes, and 32 capture patterns on `clk` and on `apb_pclk` unload the netlist's own next state with no wrong bit | R7 `make check-scan` at 7d1c9b5; `make scan-shift scan-capture` on R7 at 771f9f6 |
-| routing | no marker | none: 19,762 / 1,928 / 876 / 9 / 0 markers in the route stage's five passes (37 min, 41.3 GB), and none after the ECO's route (6,206 / 381 / 307 / 17 / 1 / 1 / 0); R6: 35 | R7 at 7d1c9b5; sign-off routing (only the stale pending row failed), passed at 771f9f6 with `--only` |
-| LVS and DRC | clean | LVS clean; DRC with no class beyond a stock block's (R6: 6 shorts, two M4 classes) | R7 at 7d1c9b5, sign-off (only the stale pending rows failed); `--only` run at 771f9f6 |
-| clocks | clock-pin slew <= 60 ps at TT, port skew <= 44.45 ps | clock-pin slew 76.3 ps at 7 of 19,649 pins (R6: 374.3 ps at 103); port skew 49.7 ps at 13 of 1,374 port registers (R6: 70.2 ps at 264) | R7 at 7d1c9b5, sign-off clocks |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; routing, drc and lvs failed only on their stale pending rows; slack, clocks and electrical (46 slew pins at SS, worst 784 ps) are open, each in signoff/pending; runs/signoff.csv has the row | R7 at 7d1c9b5, `signoff run -j 13 --record` within `make signoff` |
+| core clock, slow corner, func, capture and mbist | 889 ps, WNS >= 0 | -95.8 ps (72 endpoints, TNS -1.78 ns), worst from the ingress FIFO's read index to `hdr_valid`, where the FIFO's head is read and its header decoded in one cycle; -98.4 ps on the route before the ECO; R7: -129.7 ps | R8 at 64dfca7, sign-off |
+| hold at the fast corner | >= 0 | -24.3 ps at FF and -7.1 ps at TT (74 endpoints at FF) at the ingress FIFO's entries, in every mode; met at SS; R7: met | R8 at 64dfca7, sign-off |
+| scan shift at 10 ns | met | setup met; hold -1.7 ps at SS on five counter snapshot crossings between `clk` and `apb_pclk` (R7: -64.6 ps at FF, 336 endpoints), and the FIFO entries' -24.3 ps at FF as in function | R8 at 64dfca7, sign-off |
+| setup and hold uncertainty | 27 ps, 8 ps | in the SDC of every mode | constraints/rma.sdc; R8 sign-off sdc check |
+| request throughput | >= 0.99 flit/cycle | 1.00 | bench run workload; R8 sign-off |
+| response throughput | >= 0.99 flit/cycle | 1.00 | bench run read_stream; R8 sign-off |
+| hit latency | <= 9 cycles | 9 (largest over all runs, in the model's traces); mean 7 in the bench | bench runs bursts and latency_traces; R8 sign-off (mean 7) |
+| MBIST run, all macros | < 15,000 cycles | 12,970 in the bench on RTL and on R8's netlist (gatesim); 12,948 in the own netlist test through the TAP on R8's netlist, which also reads back a fault planted in a tag, a descriptor and a payload macro with its first failing address (tag 2 at 163, descriptor 5 at 77, payload 9 at 45) | R8 sign-off; `make mbist-netlist` in R8 |
+| standard cells | about 50,000 (ceiling 100,000) | 67,386 synthesized, 86,406 placed with taps and fill aside (R7: 85,488) | R8 at 64dfca7, `make check-vt` |
+| starting utilization | 50% | 50.2% at the floorplan (core 43,110 um2, held from RTL freeze); 57% after the ECO (24,465 um2 with the macros) | R8, floorplan stage and ECO stage |
+| outline | about 4.5:1, die at most 45,500 um2 | 445.392 x 102.060 um die, 45,457 um2 (core 441.07 x 97.74 um, 4.51:1), as frozen at RTL freeze | R8 at 64dfca7, sign-off goals |
+| SLVT share | <= 32% of instances | 0.9% (790 of 86,406 cells) | R8 `make check-vt` at 64dfca7 |
+| signal layers | M1 to M7 | M2 to M7 used; M8 and M9 carry only the grid | R8 at 64dfca7, sign-off |
+| power | (no target) | 54.7 mW in the workload run (R7: 54.6 mW) | R8 sign-off power at 64dfca7 |
+| static IR drop | <= 3% at 1.25 times the larger of the write stream and MBIST | sign-off at the workload: 1.36% (VDD), 1.10% (VSS) at 1x; own check on R8's layout and netlist: parallel MBIST (72.9 mW, the larger case; write stream 51.2 mW) VDD 2.39%, VSS 2.32%, worst at hold buffers near x 195 um | R8 sign-off ir at 64dfca7; `make ir-check` in R8 |
+| scan chains | 16, within 2% | 16 of 1,220 to 1,221 flops, 5 lockup latches; a shift through every chain and latch passes, and 32 capture patterns on `clk` and on `apb_pclk` unload the netlist's own next state with no wrong bit | R8 `make check-scan scan-shift scan-capture` at 64dfca7 |
+| routing | no marker | none after the ECO's route of 10,000 nets (15,179 / 683 / 405 / 13 / 2 / 2 / 0 markers, 26 min, 43.6 GB); R7's route stage, which R8 kept: 19,762 / 1,928 / 876 / 9 / 0 | R8 at 64dfca7, sign-off routing |
+| LVS and DRC | clean | LVS clean; DRC with no class beyond a stock block's | R8 at 64dfca7, sign-off |
+| clocks | clock-pin slew <= 60 ps at TT, port skew <= 44.45 ps | clock-pin slew 45.1 ps, 0 of 19,649 pins over (R7: 76.3 ps at 7); port skew 33.4 ps, 0 of 1,374 port registers over (R7: 49.7 ps at 13) | R8 at 64dfca7, sign-off clocks (only the stale pending row failed) |
+| slew | 320 ps | 20 pins over at SS, worst 399.6 ps (R7: 46 pins, worst 784 ps); no load miss (R7: one in shift) | R8 at 64dfca7, sign-off electrical |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; clocks failed only on its stale pending row; slack and electrical are open, each in signoff/pending; runs/signoff.csv has the row | R8 at 64dfca7, `signoff run -j 13 --record` within `make signoff` |
 
 Figures that involve a macro rest on the fakeram abstract views, which have typical timing only and a
 placeholder power model, so they are estimates.
@@ -149,34 +145,35 @@ are never committed.
 
 Each sign-off miss stands in signoff/pending with its figure; the run records have the detail.
 
-- Setup at SS: -129.7 ps at 17 endpoints in R7, worst from the ingress FIFO's read index to `hdr_valid`.
-  The path crosses the west half of the die twice, and the ECO's pin swaps on it rerouted one of its nets
-  from M5 and M6 onto 81 um of M2 and 44 um of M3. Before the ECO it read -98.4 ps. The incremental global
-  route finds room only on the lower layers around a routed net, even with the route stage's layer
-  adjustments. Commit a99733d keeps pin swaps out of the ECO's setup repair. Cells that only change
-  threshold voltage keep their wires, since their views differ only in implant layers. This has not yet
-  run. The path's placement is the larger cause and is not yet changed.
-- Shift hold: -64.6 ps at FF on the crossings between `clk` and `apb_pclk`. Only shift times them, and
-  the ECO repairs the functional constraints only. A hold repair in shift, in a session of its own after
-  the functional one, is the next step (see the last item).
-- Slew: 46 pins at SS, worst 784 ps. The worst are the far loads of the reset bypass's `test_mode` gate,
-  which the repair skipped as a constant net. Commit a99733d frees `test_mode` and keeps margins in the
-  ECO's slew repair; on R7's ECO database that left 8 of the 46 by the mixed count of extracted and
-  estimated wires. It has not yet run as a stage.
-- Clocks: port skew 49.7 ps against 44.45 ps at 13 port registers, and clock-pin slew 76.3 ps against
-  60 ps at 7 pins.
-- Power rose from 49.0 to 54.6 mW with the 2,643 gate copies and the ECO's 3,991 hold buffers. The hold
-  margin of 10 ps nearly tripled the hold buffers against 5 ps.
-- The ECO's retry on DRT-1231 (unroute the named cell's nets and route again) did not run: R7's ECO router
-  did not stop.
+- Setup at SS: -95.8 ps at 72 endpoints in R8, worst from the ingress FIFO's read index to `hdr_valid`.
+  That register is loaded from the FIFO's next head through the read mux, the decode of the header's
+  opcode and length into the owed flit count, and the test for no flit owed, all in one cycle. The path
+  crosses the west half of the die twice over three nets of about 100 um; one of its cells
+  (`_107915_`) sits at x 51 um between its driver at 146 um and its load at 152 um, held there by two
+  more inputs from the west. On placement parasitics the same database reads -32.4 ps at worst, with
+  this path not among the five worst, so the routed wires of these nets cost the rest. The ECO's setup repair, without pin swaps, stops at -59.3 ps on its
+  own estimate. Decoding the owed flit count when a flit is written into the FIFO, so that the read side
+  only selects it, would take the decode off the path; that is an RTL change (review A1's path) and needs
+  a run from synthesis.
+- Hold at FF: -24.3 ps at the ingress FIFO's entries in R8. The first ECO round repaired hold on the old
+  wires of the clock nets that its clock steps changed, and those nets were routed again. Commit 1042942
+  adds a second ECO round on the first round's extracted wires; it has not run through sign-off. Doing the
+  clock steps in the tree stage instead would let every later repair see the routed tree.
+- Slew: 20 pins at SS, worst 399.6 ps, behind BUFx2 and BUFx3 buffers that the ECO's slew repair placed
+  on estimated wires. The second ECO round repairs slew again on extracted wires.
+- The ECO stage's repairs see new and changed nets through OpenROAD's wire load fallback (EST-0027, no
+  estimated parasitics), so they judge those nets without wire; only the route that follows shows their
+  delay. This is why each round's result differs from its repair's estimate.
+- The ECO stage's own count of clock pins over the limit took in the clock inputs of the gates in R8 (51,
+  worst 173.1 ps at the ingress FIFO's gate copies); sign-off does not count them, and commit 1042942
+  counts register clock pins only. The gates' clock inputs on the long leaf nets of the gate trees stay
+  slow.
+- Power: 54.7 mW, with 3,966 functional and 626 shift hold buffers in R8's ECO on top of the tree stage's
+  6,236.
+- The ECO's retry on DRT-1231 (unroute the named cell's nets and route again) has not run: neither R7's nor
+  R8's ECO router stopped.
 - The ECO stage sets the route stage's layer adjustments itself, a copy of five lines. Moving them into
   setup.tcl changes every stage's stamp, so that waits for a run that starts from synthesis.
-- The ECO stage repairs on the functional constraints only. A second `read_sdc` adds to the constraints in
-  force, so shift cannot follow function in one session. Shift read first gave sign-off's -146.6 ps on
-  R2's database, and 63 hold buffers mended it, but the functional repair after it stopped on one of their
-  nets (RSZ-0074). OpenSTA's modes (`define_scene -mode`, `read_sdc -mode`) would let one repair see every
-  mode, but in this OpenROAD three of four modes read as unconstrained, and repair_timing crashed (signal
-  11 in `makeBufferedNetGroute`).
 - Mutants: all 30 of the full draw are caught (one more is equivalent) and 19 of 20 of the control draw
   (`signoff run --only mutants` at commit 359d0b1). The one survivor, the idle start's re-read term in the
   cache port, changes no output: the term can be high only in the cycle after an operation used the port,
