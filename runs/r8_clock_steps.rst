@@ -178,9 +178,15 @@ Run R9: a second ECO round
 
 Commit 1042942 splits the ECO stage into two rounds: the second (``eco/2_eco``, ``flow/eco_round2.tcl``)
 reads the first round's database and extracted wires, repairs again without the clock steps, and routes
-again. R9 ran that stage alone on R8's first-round database (``make eco NUM_CORES=6 -o
-build/flow/eco/1_eco.odb`` in a clone of commit 1042942, 6 threads beside R8's sign-off), then the rest of
-``make signoff``.
+again. R9 is that stage on R8's first-round database, in a clone of commit 1042942 whose build folder began
+with R8's stages up to the first round, then the rest of ``make signoff``.
+
+A first attempt ran the stage alone on 6 threads beside R8's sign-off (``make eco NUM_CORES=6 -o
+build/flow/eco/1_eco.odb``), with the router's OOM score raised so that the kernel would end it before the
+sign-off. It reached 37.8 GB in the router's first pass and was ended there (signal 9); the sign-off went
+on. On this machine the router's memory hardly falls with its thread count (13 threads: 43.6 GB), so one
+route runs at a time. The second attempt, ``make signoff NUM_CORES=13 -o build/flow/eco/1_eco.odb`` after
+R8 had finished, repeated the first attempt's repairs exactly:
 
 .. code-block:: text
 
@@ -196,3 +202,18 @@ build/flow/eco/1_eco.odb`` in a clone of commit 1042942, 6 threads beside R8's s
    slow corner: setup WNS -55.2 TNS -55, hold WNS 20.5 TNS 0
    fast corner: setup WNS 203.7 TNS 0, hold WNS 7.5 TNS 0
    nets routed again: 2136
+   router markers after passes 0 to 4: 3,194 / 204 / 155 / 6 / 0 (19 minutes, peak 43.9 GB)
+   DRT-1231 on u_config.u_apb_regs.shadow\[104\]$_DFF_P_/SE: 5 nets of the cell lose their wires, route attempt 2
+   detailed route: 0 markers, after 1 retries
+   after the ECO
+   register clock pins over 60 ps at the typical corner: 0 (worst over the limit 44.4 ps)
+   port registers: 1347, latest 33.7 ps after the mean, 0 over 40 ps
+   clk at slow: 18976 registers, arrival 382.5 to 511.1, mean 424.5
+   slow corner: setup WNS -55.5 TNS -167, hold WNS 19.7 TNS 0
+   fast corner: setup WNS 204.7 TNS 0, hold WNS 7.6 TNS 0
+
+The stage took 29.5 minutes on 13 threads. Its router stopped once on DRT-1231, at the scan enable of an
+APB shadow register that none of the repairs had touched, and the retry of commit 7d1c9b5 ran for the first
+time: it took the wires off the five nets of that cell and routed again, to no marker. On its own
+extraction the second round met hold at both corners (+7.6 ps at FF) and brought setup from -95.8 to
+-55.5 ps, the figure its repair had estimated, with TNS from -1.78 to -0.17 ns.
