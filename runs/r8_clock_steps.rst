@@ -217,3 +217,54 @@ APB shadow register that none of the repairs had touched, and the retry of commi
 time: it took the wires off the five nets of that cell and routed again, to no marker. On its own
 extraction the second round met hold at both corners (+7.6 ps at FF) and brought setup from -95.8 to
 -55.5 ps, the figure its repair had estimated, with TNS from -1.78 to -0.17 ns.
+
+R9's sign-off ended SIGNOFF FAIL with 27 checks passed. Hold passed everywhere, so the pending row for it
+failed as unmatched, as did the clocks row that R8 had already closed:
+
+.. code-block:: text
+
+   OPEN  electrical   21 of 25 items passed
+         fail slew/func/SS: 1 pins over; worst u_table_path.u_response.rd_entry_tag[6]$_DFF_P_/D 0.3368 ns (at most 0.32)
+   FAIL  slack        93 of 97 items passed
+         fail pending/hold/*: nothing fails under the pending row rma:slack:hold/*: remove the row
+         fail setup/func/SS: -0.055516 ns, ...read_index[1]$_SDFFE_PN0P_/QN to ...hdr_valid$_SDFF_PN0_/D; 14 of 43068 endpoints miss, by 0.1659 ns in all
+   FAIL  clocks       44 of 45 items passed
+         fail pending/*: nothing fails under the pending row rma:clocks:*: remove the row
+   SIGNOFF FAIL rma (not signed off): 27 passed; failed: slack, clocks; open: electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - R7
+     - R8
+     - R9
+   * - setup, SS
+     - -129.7 ps, 17 endpoints
+     - -95.8 ps, 72 endpoints
+     - -55.5 ps, 14 endpoints, TNS -0.17 ns
+   * - hold, every mode and corner
+     - func, capture, mbist met; shift -64.6 ps
+     - -24.3 ps at FF
+     - met (+2.6 ps)
+   * - slew over 320 ps
+     - 46 pins at SS
+     - 20 pins at SS
+     - 1 pin at SS (336.8 ps)
+   * - clock-pin slew at TT / port skew at SS
+     - 76.3 / 49.7 ps
+     - 45.1 / 33.4 ps
+     - 45.0 / 33.7 ps
+   * - power, workload
+     - 54.6 mW
+     - 54.7 mW
+     - 54.8 mW
+   * - IR drop, sign-off
+     - 1.29% / 1.11%
+     - 1.36% / 1.10%
+     - 1.36% / 1.11%
+
+The slew pin left in R9 is the one load of ``place31111``, a BUFx3 from the placement stage about 80 um
+away; why the second round's slew repair, with its 30% margin, left it has not been traced. The setup
+endpoints are the path to ``hdr_valid`` and its neighbours; the README's open items give the RTL change
+that would take the header decode off that path.

@@ -269,6 +269,18 @@ with placement or global-route parasitics as the stage column says.
      - 86,406 cells with taps and fill aside; 3,966 functional and 626 shift hold buffers in the ECO
      - 24,465 (with the macros, after the ECO)
      - 57%
+   * - R9
+     - 3f644aa, flow of commit 1042942 (a second ECO round), on R8's first ECO round
+     - GDS and full sign-off
+     - -55.5 (sign-off, 14 endpoints; -55.2 at the round's repair)
+     - -0.17
+     - -55.5
+     - met in every mode at every corner, shift included (+2.6)
+     - 0
+     - 3,194, 204, 155, 6 and 0 router markers in the second round's route of 2,136 nets, after one retry on DRT-1231; sign-off DRC stock classes only, LVS clean
+     - 844 functional and 187 shift hold buffers in the second round
+     - 24,544 (with the macros, after the second round)
+     - 57%
 
 The outline of P1 to P3 and C1 is 446.2 x 102.1 um (core 441.9 x 97.7 um, 4.52:1), and of C2 and R2, on the
 frozen RTL, 445.4 x 102.1 um (core 441.1 x 97.7 um), each set from the synthesized area at 50% utilization. Shift mode (10 ns) has more than 4.9 ns of slack in every run.
