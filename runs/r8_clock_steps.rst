@@ -265,6 +265,8 @@ failed as unmatched, as did the clocks row that R8 had already closed:
      - 1.36% / 1.11%
 
 The slew pin left in R9 is the one load of ``place31111``, a BUFx3 from the placement stage about 80 um
-away; why the second round's slew repair, with its 30% margin, left it has not been traced. The setup
-endpoints are the path to ``hdr_valid`` and its neighbours; the README's open items give the RTL change
-that would take the header decode off that path.
+away; why the second round's slew repair, with its 30% margin, left it has not been traced. Among the
+failing setup paths in sign-off's report, ``hdr_valid`` is at -55.5 ps and the next are
+``u_tag_compare.op_refused`` (-24.4 ps), ``u_fill_rvk.fill_read_index[1]`` (-23.6 ps) and a cache port
+``arriving_set`` copy (-8.3 ps); the README's open items give the RTL change that would take the header
+decode off the worst path.
