@@ -218,6 +218,11 @@ time: it took the wires off the five nets of that cell and routed again, to no m
 extraction the second round met hold at both corners (+7.6 ps at FF) and brought setup from -95.8 to
 -55.5 ps, the figure its repair had estimated, with TNS from -1.78 to -0.17 ns.
 
+``make signoff`` runs each own check as a make of its own, and make does not pass ``-o`` down, so after the
+sign-off the first own check began the first ECO round again (its stamp had changed with commit 1042942).
+It was ended by its process id in the router's first pass, before any file of the stage was written; the
+own checks then ran in the same loop with ``-o build/flow/eco/1_eco.odb`` on each make.
+
 R9's sign-off ended SIGNOFF FAIL with 27 checks passed. Hold passed everywhere, so the pending row for it
 failed as unmatched, as did the clocks row that R8 had already closed:
 
