@@ -15,7 +15,7 @@ is **not signed off**.
 The latest full run is **R9** (runs/r8_clock_steps.rst): the RTL of commit 3f644aa through the flow of
 commit 1042942, whose ECO stage runs in two rounds; R9 is the second round on the first round of run R8
 (flow of commit 64dfca7, from R7's route), then the finish, views, sign-off and own checks, with
-`make signoff NUM_CORES=13`. It ended **SIGNOFF FAIL**: 27 checks pass, electrical is open, and slack
+`make signoff NUM_CORES=13 -o build/flow/eco/1_eco.odb` (the own checks with the same `-o`). It ended **SIGNOFF FAIL**: 27 checks pass, electrical is open, and slack
 fails, on setup and on a pending row for hold that no longer matched anything, as the tool's message said;
 clocks failed only on such a row. Since R7:
 
@@ -49,8 +49,9 @@ hold (R9).
 Run R9 is the RTL of commit 3f644aa (the RTL has not changed since) through the flow of commit 1042942. Its
 build folder began with run R8's stages up to the ECO stage's first round (R8: flow of commit 64dfca7, from
 R7's route), and `make signoff NUM_CORES=13 -o build/flow/eco/1_eco.odb` in a clean clone ran the second
-ECO round, the finish, the views, `signoff run signoff/rma.toml -j 13 --record`, which wrote
-runs/signoff.csv, and the own checks (runs/r8_clock_steps.rst). R8 is the run before, R7 the one before it
+ECO round, the finish, the views and `signoff run signoff/rma.toml -j 13 --record`, which wrote
+runs/signoff.csv; the own checks ran after it, each as `make -o build/flow/eco/1_eco.odb CHECK`
+(runs/r8_clock_steps.rst). R8 is the run before, R7 the one before it
 (runs/r7_clock_gates.rst), R6 the release run (runs/r6_release.rst), and R2 the frozen RTL of commit 47a6d97
 through the flow of commit 578467f. Bench figures are those of R9's sign-off run. `.ci/run` passed from a
 clean clone with an empty HOME at commits 994763c (13.4 min on 12 threads), b4fc07f (12.6 min), 41a77be
