@@ -74,7 +74,7 @@ clean clone with an empty HOME at commits 994763c (13.4 min on 12 threads), b4fc
 | signal layers | M1 to M7 | M2 to M7 used; M8 and M9 carry only the grid | R9 at 1042942, sign-off |
 | power | (no target) | 54.8 mW in the workload run (R7: 54.6 mW) | R9 sign-off power at 1042942 |
 | static IR drop | <= 3% at 1.25 times the larger of the write stream and MBIST | sign-off at the workload: 1.36% (VDD), 1.11% (VSS) at 1x; own check on R9's layout and netlist: parallel MBIST (73.0 mW, the larger case; write stream 51.3 mW) VDD 2.39%, VSS 2.32%, worst at hold buffers near x 195 um | R9 sign-off ir at 1042942; `make ir-check` in R9 |
-| scan chains | 16, within 2% | 16 of 1,220 to 1,221 flops, 5 lockup latches; a shift through every chain and latch passes, and 32 capture patterns on `clk` and on `apb_pclk` unload the netlist's own next state with no wrong bit | R8 `make check-scan scan-shift scan-capture` at 64dfca7 |
+| scan chains | 16, within 2% | 16 of 1,220 to 1,221 flops, 5 lockup latches; a shift through every chain and latch passes, and 32 capture patterns on `clk` and on `apb_pclk` unload the netlist's own next state with no wrong bit | R9 `make check-scan scan-shift scan-capture` at 1042942 |
 | routing | no marker | none: the second ECO round routed 2,136 nets to no marker (3,194 / 204 / 155 / 6 / 0, 19 min, 43.9 GB), after one retry on DRT-1231; R8's first round routed 10,000 nets (15,179 / 683 / 405 / 13 / 2 / 2 / 0) | R9 at 1042942, sign-off routing |
 | LVS and DRC | clean | LVS clean; DRC with no class beyond a stock block's | R9 at 1042942, sign-off |
 | clocks | clock-pin slew <= 60 ps at TT, port skew <= 44.45 ps | clock-pin slew 45.0 ps, 0 of 19,649 pins over (R7: 76.3 ps at 7); port skew 33.7 ps, 0 of 1,374 port registers over (R7: 49.7 ps at 13) | R9 at 1042942, sign-off clocks (only the stale pending row failed) |
