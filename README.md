@@ -66,7 +66,7 @@ clean clone with an empty HOME at commits 994763c (13.4 min on 12 threads), b4fc
 | request throughput | >= 0.99 flit/cycle | 1.00 | bench run workload; R9 sign-off |
 | response throughput | >= 0.99 flit/cycle | 1.00 | bench run read_stream; R9 sign-off |
 | hit latency | <= 9 cycles | 9 (largest over all runs, in the model's traces); mean 7 in the bench | bench runs bursts and latency_traces; R9 sign-off (mean 7) |
-| MBIST run, all macros | < 15,000 cycles | 12,970 in the bench on RTL and on R8's netlist (gatesim); 12,948 in the own netlist test through the TAP on R8's netlist, which also reads back a fault planted in a tag, a descriptor and a payload macro with its first failing address (tag 2 at 163, descriptor 5 at 77, payload 9 at 45) | R8 sign-off; `make mbist-netlist` in R8 |
+| MBIST run, all macros | < 15,000 cycles | 12,970 in the bench on RTL and on R9's netlist (gatesim); 12,948 in the own netlist test through the TAP on R9's netlist, which also reads back a fault planted in a tag, a descriptor and a payload macro with its first failing address (tag 2 at 163, descriptor 5 at 77, payload 9 at 45) | R9 sign-off; `make mbist-netlist` in R9 |
 | standard cells | about 50,000 (ceiling 100,000) | 67,386 synthesized, 87,478 placed with taps and fill aside (R7: 85,488) | R9 at 1042942, `make check-vt` |
 | starting utilization | 50% | 50.2% at the floorplan (core 43,110 um2, held from RTL freeze); 57% after the ECO (24,544 um2 with the macros) | R9, floorplan stage and second ECO round |
 | outline | about 4.5:1, die at most 45,500 um2 | 445.392 x 102.060 um die, 45,457 um2 (core 441.07 x 97.74 um, 4.51:1), as frozen at RTL freeze | R9 at 1042942, sign-off goals |
