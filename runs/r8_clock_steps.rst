@@ -275,3 +275,8 @@ failing setup paths in sign-off's report, ``hdr_valid`` is at -55.5 ps and the n
 ``u_tag_compare.op_refused`` (-24.4 ps), ``u_fill_rvk.fill_read_index[1]`` (-23.6 ps) and a cache port
 ``arriving_set`` copy (-8.3 ps); the README's open items give the RTL change that would take the header
 decode off the worst path.
+
+The own checks passed on R9's layout and netlist: MBIST through the TAP (12,948 cycles, with the planted
+faults read back at their first failing addresses), scan shift and capture, the reset check, the IR check
+at 1.25 times parallel MBIST (72.97 mW: 2.39% on VDD, 2.32% on VSS), ``check-scan``, ``check-vt`` (SLVT 1.1%
+of 87,478 cells) and the hand-off SDC check, each with its failing case.
