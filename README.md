@@ -66,14 +66,14 @@ clean clone with an empty HOME at commits 994763c (13.4 min on 12 threads), b4fc
 | request throughput | >= 0.99 flit/cycle | 1.00 | bench run workload; R9 sign-off |
 | response throughput | >= 0.99 flit/cycle | 1.00 | bench run read_stream; R9 sign-off |
 | hit latency | <= 9 cycles | 9 (largest over all runs, in the model's traces); mean 7 in the bench | bench runs bursts and latency_traces; R9 sign-off (mean 7) |
-| MBIST run, all macros | < 15,000 cycles | 12,970 in the bench on RTL and on R9's netlist (gatesim); 12,948 in the own netlist test through the TAP on R9's netlist, which also reads back a fault planted in a tag, a descriptor and a payload macro with its first failing address (tag 2 at 163, descriptor 5 at 77, payload 9 at 45) | R9 sign-off; `make mbist-netlist` in R9 |
+| MBIST run, all macros | < 15,000 cycles | 12,970 in the bench on RTL and on R9's netlist (gatesim); 12,948 in the own netlist test through the TAP on R9's netlist, which also reads back a fault planted in a tag, a descriptor and a payload macro with its first failing address (tag 2 at 163, descriptor 5 at 77, payload 9 at 45) | R9 sign-off at 1042942; `make mbist-netlist` in R9 |
 | standard cells | about 50,000 (ceiling 100,000) | 67,386 synthesized, 87,478 placed with taps and fill aside (R7: 85,488) | R9 at 1042942, `make check-vt` |
-| starting utilization | 50% | 50.2% at the floorplan (core 43,110 um2, held from RTL freeze); 57% after the ECO (24,544 um2 with the macros) | R9, floorplan stage and second ECO round |
+| starting utilization | 50% | 50.2% at the floorplan (core 43,110 um2, held from RTL freeze); 57% after the ECO (24,544 um2 with the macros) | R9 at 1042942, floorplan stage and second ECO round |
 | outline | about 4.5:1, die at most 45,500 um2 | 445.392 x 102.060 um die, 45,457 um2 (core 441.07 x 97.74 um, 4.51:1), as frozen at RTL freeze | R9 at 1042942, sign-off goals |
 | SLVT share | <= 32% of instances | 1.1% (923 of 87,478 cells) | R9 `make check-vt` at 1042942 |
 | signal layers | M1 to M7 | M2 to M7 used; M8 and M9 carry only the grid | R9 at 1042942, sign-off |
 | power | (no target) | 54.8 mW in the workload run (R7: 54.6 mW) | R9 sign-off power at 1042942 |
-| static IR drop | <= 3% at 1.25 times the larger of the write stream and MBIST | sign-off at the workload: 1.36% (VDD), 1.11% (VSS) at 1x; own check on R9's layout and netlist: parallel MBIST (73.0 mW, the larger case; write stream 51.3 mW) VDD 2.39%, VSS 2.32%, worst at hold buffers near x 195 um | R9 sign-off ir at 1042942; `make ir-check` in R9 |
+| static IR drop | <= 3% at 1.25 times the larger of the write stream and MBIST | sign-off at the workload: 1.36% (VDD), 1.11% (VSS) at 1x; own check on R9's layout and netlist: parallel MBIST (73.0 mW, the larger case; write stream 51.3 mW) VDD 2.39%, VSS 2.32%, worst at hold buffers near x 195 um | R9 sign-off ir at 1042942; `make ir-check` in R9 at 1042942 |
 | scan chains | 16, within 2% | 16 of 1,220 to 1,221 flops, 5 lockup latches; a shift through every chain and latch passes, and 32 capture patterns on `clk` and on `apb_pclk` unload the netlist's own next state with no wrong bit | R9 `make check-scan scan-shift scan-capture` at 1042942 |
 | routing | no marker | none: the second ECO round routed 2,136 nets to no marker (3,194 / 204 / 155 / 6 / 0, 19 min, 43.9 GB), after one retry on DRT-1231; R8's first round routed 10,000 nets (15,179 / 683 / 405 / 13 / 2 / 2 / 0) | R9 at 1042942, sign-off routing |
 | LVS and DRC | clean | LVS clean; DRC with no class beyond a stock block's | R9 at 1042942, sign-off |
