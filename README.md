@@ -55,7 +55,7 @@ runs/signoff.csv; the own checks ran after it, each as `make -o build/flow/eco/1
 (runs/r7_clock_gates.rst), R6 the release run (runs/r6_release.rst), and R2 the frozen RTL of commit 47a6d97
 through the flow of commit 578467f. Bench figures are those of R9's sign-off run. `.ci/run` passed from a
 clean clone with an empty HOME at commits 994763c (13.4 min on 12 threads), b4fc07f (12.6 min), 41a77be
-(12.8 min on 10 threads) and 3f6db17 (14.0 min on 13 threads).
+(12.8 min on 10 threads), 3f6db17 (14.0 min on 13 threads) and 799b482 (14.0 min on 13 threads; the later commits change only the README).
 
 | target | specification | measured | run |
 |---|---|---|---|
