@@ -1,5 +1,5 @@
-R12 and R13: make signoff from a clean checkout
-===============================================
+R12 to R14: make signoff from a clean checkout
+=============================================
 
 R11 passed sign-off on a database built in stages across runs R6 to R11, each by its own commit's
 scripts, so no single commit rebuilt it. R12 is ``make NUM_CORES=13 signoff`` in a clean clone of commit
@@ -192,8 +192,8 @@ The stage report of the final database in shift, with the SPEF read first and bo
 gives setup met and hold -8.8 ps at FF, at the removal check of ``apb_presetn`` into the APB reset
 synchronizer (``u_rst_apb.stages[0]`` and ``[1]``). The same reading of R11's final database gives -8.7
 ps, where R11's sign-off measured removal in shift at FF +12.9 ps on the same path. The 21.6 ps between the
-two readings has not been traced; the port budget's reference register is the likely part, since sign-off
-chooses it with one corner loaded.
+two readings comes from the port budget's reference register, which the flow's session chooses without the
+registers behind the clock gates (see "Removal in shift, traced" below).
 
 R13's routed layout (cells in blue, macros in grey, M7 signal wiring in violet), drawn by
 flow/layout_image.py from its final DEF:
@@ -201,5 +201,89 @@ flow/layout_image.py from its final DEF:
 .. image:: rma_routed_r13.png
 
 The run was stopped seconds into the sign-off command, after its lock and rebuilt checks had passed, and
-before the own checks. The same ``make NUM_CORES=13 signoff`` on this build folder reruns nothing before the
-sign-off command.
+before the own checks.
+
+Sign-off of R13
+---------------
+
+The same ``make NUM_CORES=13 signoff`` was started again on R13's clone and build folder at commit faaeb58,
+whose changes since 53ad4ad are documents only. It reran no stage, went straight to
+``signoff run signoff/rma.toml -j 13 --record``, and then ran the own checks three at a time. It ended with
+exit status 0 after 110 minutes (sign-off 75 minutes, own checks 35), with a peak of 10.2 GB.
+
+.. code-block:: text
+
+   PASS  slack        96 of 96 items passed, 1334 s
+   PASS  ir           2 of 2 items passed, 2731 s
+   PASS  routing      6 of 6 items passed, 3213 s
+   PASS  clocks       44 of 44 items passed, 3738 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 642 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rma: 30 passed; not applicable: frozen, antenna, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R11 sign-off
+     - R13 sign-off
+   * - setup at SS, func, capture and mbist (ps)
+     - +20.0 at ``g_dsc[2]`` ``we_in``
+     - +3.4 at ``u_flit_path.u_buffer.slot_second[182]``
+   * - setup at TT and FF (ps)
+     - +133.3, +189.6
+     - +143.5, +195.2
+   * - hold at FF, func, capture and mbist (ps)
+     - +8.8
+     - +8.2 at ``rvk_data[13]``
+   * - hold in shift at FF (ps)
+     - +5.0
+     - +5.5 at the counter snapshot's shadow registers
+   * - removal in shift at FF (ps)
+     - +12.9
+     - +11.3 at ``apb_presetn``
+   * - worst slew (ps, limit 320)
+     - 318.1
+     - 318.6 at SS
+   * - clock-pin slew at TT (ps, limit 60)
+     - 45.0
+     - 44.4, 0 of 19,649 pins over
+   * - port skew of ``clk`` at SS (ps, limit 44.45)
+     - 34.1
+     - 39.6, 0 of 1,374 port registers over
+   * - IR drop at the workload, 1x (VDD, VSS)
+     - 1.36%, 1.11%
+     - 1.37%, 1.11%
+   * - power in the workload run (mW)
+     - 54.8
+     - 54.7
+   * - standard-cell area (um2)
+     - 14,247
+     - 14,236
+   * - routing, DRC and LVS
+     - clean, stock DRC classes only
+     - clean, stock DRC classes only
+
+The own checks passed on R13's layout and netlist: scan (16 chains of 1,220 to 1,221 flops, 5 lockup
+latches) and the shift through every chain, the capture on each scanned clock, MBIST through the TAP on
+the final netlist (12,948 cycles, and a planted fault in each macro kind read back with its address), the
+four-state reset run, the hand-off SDC in every mode at SS and FF, the Vt share (469 SLVT of 86,975 cells,
+0.5%) and the IR check (parallel MBIST 72.9 mW, the larger case: VDD 2.40%, VSS 2.34% at 1.25 times;
+write stream 51.2 mW: 1.80% and 1.47%). Each check's failing case failed as it should.
+
+Removal in shift, traced
+------------------------
+
+The flow's reading of the removal check at ``apb_presetn`` in shift was -8.8 ps at FF, where sign-off
+measures +11.3 ps on the same path. The APB port budgets take their reference register from the sign-off
+SDC helper, which picks the register whose clock arrival lies nearest the mean over every register of
+``apb_pclk``. With the kit's Liberty, the clock gate's timing arc carries the condition
+``(ENA) + (!ENA * SE)``, and with ``scan_en`` held at 1 in shift the flow's session leaves the registers
+behind the gates out of that mean. The helper then picked ``u_config.u_apb_regs.config_hold`` at 219.1 ps
+instead of sign-off's ``u_config.u_apb_regs.shadow[260]`` at 239.4 ps, and the input's hold-side arrival
+fell by the difference. A session with one FF corner on R13's final database gave -8.96 ps with the
+kit's sequential Liberty and +11.34 ps with sign-off's run-time copies, whose clock-gate arcs have no
+condition. Only the stage reports in shift read this way, since they take the shift SDC with
+``scan_en`` at 1. The ECO stage's shift hold repair leaves ``scan_en`` and ``test_mode`` free for the same
+reason, and so was not affected. Sign-off's shift figures pass, and no stage input was changed.

@@ -318,14 +318,14 @@ with placement or global-route parasitics as the stage column says.
      - 24,496 (with the macros, after the first round)
      - 57%
    * - R13
-     - 3f644aa, flow of commit 53ad4ad (resistance-aware incremental route in the ECO rounds), ``make signoff`` on R12's stages up to the detailed route
-     - GDS and hand-off views; stopped as the sign-off command began
-     - +3.4 (fresh session on the second round; the third and fourth repaired nothing)
+     - 3f644aa, flow of commit 53ad4ad (resistance-aware incremental route in the ECO rounds), ``make signoff`` on R12's stages up to the detailed route, resumed at faaeb58 for the sign-off command and the own checks
+     - GDS, hand-off views and full sign-off: SIGNOFF PASS, every own check passed
+     - +3.4 (sign-off; the same in a fresh session on the second round, and the third and fourth repaired nothing)
      - 0
-     - not run
-     - +8.9 (FF, flow's constraints); shift not read
+     - +3.4
+     - met in every mode at every corner: +8.2 (FF) in func, capture and mbist, +5.5 in shift
      - 0
-     - 15,150 to 0 in seven passes in the first round, 1,790 to 0 in four in the second
+     - 15,150 to 0 in seven passes in the first round, 1,790 to 0 in four in the second; sign-off DRC stock classes only, LVS clean
      - 4,595 and 539 hold buffers in the first two rounds
      - 24,540 (with the macros, at the finish)
      - 57%
@@ -348,5 +348,5 @@ Records
 - `R7: clock gates by cluster <r7_clock_gates.rst>`_ (with the trials C6 to C8)
 - `R8 and R9: clock steps and shift hold in the ECO stage <r8_clock_steps.rst>`_
 - `R10 and R11: third and fourth ECO rounds <r10_eco_rounds.rst>`_
-- `R12 and R13: make signoff from a clean checkout <r12_clean_run.rst>`_
+- `R12 to R14: make signoff from a clean checkout <r12_clean_run.rst>`_
 - `Scan and MBIST simulation on the final netlist <netlist_test_results.rst>`_

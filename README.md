@@ -7,85 +7,71 @@ the memory-side interconnect on its east edge, with an outstanding-request table
 region revoke it safely. It is one flat ASAP7 block, `rma`, at 1.125 GHz (889 ps) with ten fakeram macros,
 full scan, clock gating, an IEEE 1149.1 TAP and memory BIST.
 
-![routed layout, run R11: cells in blue, macros in grey and M7 signal wiring in violet; the dense M7 at the east end is the outstanding-request table](runs/rma_routed.png)
+![routed layout, run R13: cells in blue, macros in grey and M7 signal wiring in violet; the dense M7 at the east end is the outstanding-request table](runs/rma_routed_r13.png)
 
 **Release 1.0** is commit b532a2a (run R6, runs/r6_release.rst). It ended **SIGNOFF FAIL**, and that
 release is not signed off.
 
-The latest run is **R11** (runs/r10_eco_rounds.rst), and it ended **SIGNOFF PASS**: every check of
-`signoff run signoff/rma.toml -j 13 --record` passed (30 passed, four not applicable), with nothing in
-signoff/pending, and every own check passed on its layout and netlist. R11 is the RTL of commit 3f644aa
-through the flow of commit 1855a12, whose ECO stage runs in four rounds. Its database was built in stages
-across runs, each by make from the committed files of its commit: R6's synthesis and placement (release
-commit b532a2a), R7's tree and route (059d481),
-R8's first ECO round (64dfca7), R9's second (1042942), R10's third (026d678) and R11's fourth (1855a12),
-then R11's finish, views, sign-off and own checks.
+The latest run to finish is **R13** (runs/r12_clean_run.rst), and it ended **SIGNOFF PASS**:
+`make NUM_CORES=13 signoff` ran `signoff run signoff/rma.toml -j 13 --record` (30 checks passed, four not
+applicable, nothing in signoff/pending) and then every own check, which all passed, and exited with status 0.
+Every stage of R13's database was built by that make in one clone, which began clean with an empty build
+folder: synthesis to the detailed route at commit 9a7ca4f (run R12), the four ECO rounds, the finish and the
+views at commit 53ad4ad, and the sign-off command and the own checks at commit faaeb58. No stage's inputs
+differ between these three commits, so the same make at faaeb58 from an empty folder runs the same scripts
+on the same inputs. Run R14 is that make, in a fresh clone of faaeb58 with an empty build folder; its
+result is in runs/r12_clean_run.rst once it ends.
 
-No single commit has yet rebuilt a signed-off database. R12, a `make signoff` from a clean checkout of
-commit 9a7ca4f with an empty build folder, rebuilt every stage to the detailed route in 1.5 hours with R6's
-and R7's figures exactly, and then missed setup by 87.0 ps at `hdr_valid` after its second ECO round: two
-long nets of that path, routed again by the round, had gone down to M2 to M4 (runs/r12_clean_run.rst).
-The ECO rounds' incremental global route now weighs the layers' resistance for the tenth of nets with the
-least slack (commit 53ad4ad). R13, the same make at that commit on R12's stages, reached setup +3.4 ps at
-SS and hold +8.9 ps at FF after two rounds, by the flow's reading, and its third and fourth rounds found
-nothing to repair. It was stopped after the finish and the views, seconds into the sign-off command, so the
-present commit has no sign-off verdict yet. The picture above is R11's; R13's is in runs/rma_routed_r13.png.
+Since R11, which passed sign-off on a database built across runs R6 to R11 by six different commits:
 
-Since R9:
+- The ECO rounds' incremental global route weighs the layers' resistance for the tenth of nets with the
+  least slack. Without it, R12's first round put two long nets of the path to `hdr_valid` on M2 to M4, and
+  setup missed by 87.0 ps.
+- Setup margin at SS fell from +20.0 ps to +3.4 ps. The ECO stage repairs setup to +20 ps on placement
+  estimates of the nets it changes, and the rerouted wires took most of that back.
+- Hold, slew, clocks, IR drop, routing, DRC and LVS stay met, with the figures below.
 
-- Setup is met at every corner and in every mode: +20.0 ps at SS (R9: -55.5 ps at 14 endpoints). The path
-  to `hdr_valid` had one cell 95 um off its line, which the ECO stage now moves onto its failing path, and
-  the repairs now see the nets they change through a placement estimate instead of no wire at all.
-- Slew: no pin over (R9: one, 336.8 ps). A load left over the limit at the end of a long wire gets a buffer
-  halfway along it.
-- Hold stays met in every mode at every corner, shift included (+5.0 ps); clocks, routing, DRC and LVS stay
-  clean.
-
-Closed in R11: setup and hold in every mode at every corner, slew and load, clocks, routing, DRC and LVS,
+Closed in R13: setup and hold in every mode at every corner, slew and load, clocks, routing, DRC and LVS,
 IR drop (sign-off and own check), the bench, coverage and mutants, equivalence, clock-domain crossings,
-scan and MBIST on the final netlist, the hand-off SDC check and the outline. Open: one clean-checkout
-`make signoff` at the present commit and the release bars; the open items are listed at the end. The design review's four findings after placement (A1 to A4) are closed
-by the runs and tests named in doc/design_review.rst.
+scan and MBIST on the final netlist, the hand-off SDC check and the outline. The design review's four
+findings after placement (A1 to A4) are closed by the runs and tests named in doc/design_review.rst. The
+open items are listed at the end.
 
 ## Targets and results
 
-Run R11 is the RTL of commit 3f644aa (the RTL has not changed since) through the flow of commit 1855a12.
-Its build folder began with run R10's stages up to the ECO stage's third round, and in a clean clone
-`make NUM_CORES=13 -o build/flow/eco/1_eco.odb -o build/flow/eco/2_eco.odb -o build/flow/eco/3_eco.odb
-views macro-lib build/flow/floorplan/rma_sources.toml` ran the fourth round, the finish and the views;
-`signoff run signoff/rma.toml -j 13 --record` then wrote runs/signoff.csv, and the own checks ran each as
-a make with the same `-o` options and `-o build/flow/eco/4_eco.odb` (runs/r10_eco_rounds.rst). These are
-the steps of `make signoff`, whose own-check loop does not pass `-o` on. R10 is the third round, on R9's
-second (runs/r10_eco_rounds.rst); R9 and R8 are in runs/r8_clock_steps.rst, R7 in
-runs/r7_clock_gates.rst, R6 is the release run (runs/r6_release.rst), and R2 the frozen RTL of commit
-47a6d97 through the flow of commit 578467f. Bench figures are those of R11's sign-off run. `.ci/run` passed
-from a clean clone with an empty HOME at commits 994763c (13.4 min on 12 threads), b4fc07f (12.6 min),
-41a77be (12.8 min on 10 threads), 3f6db17 (14.0 min on 13 threads), 799b482 (14.0 min on 13 threads) and
-88601b0 (16.1 min on 10 threads, beside R11's own checks), 98487ce (15.3 min on 13 threads), 9a7ca4f (15.9 min on 4 threads, beside R12) and 81fea68 (18.0 min on 4 threads, beside R13's finish and views) and 822edcc (18.8 min on 13 threads; the later commit changes only this README).
+Run R13 is the RTL of commit 3f644aa (the RTL has not changed since) through the flow of commit 53ad4ad,
+signed off at commit faaeb58 (runs/r12_clean_run.rst). Its sign-off run wrote runs/signoff.csv. R11 is in
+runs/r10_eco_rounds.rst, R9 and R8 in runs/r8_clock_steps.rst, R7 in runs/r7_clock_gates.rst, R6 is the
+release run (runs/r6_release.rst), and R2 the frozen RTL of commit 47a6d97 through the flow of commit
+578467f. Bench figures are those of R13's sign-off run. `.ci/run` passed from a clean clone with an empty
+HOME at commits 994763c (13.4 min on 12 threads), b4fc07f (12.6 min), 41a77be (12.8 min on 10 threads),
+3f6db17 (14.0 min on 13 threads), 799b482 (14.0 min on 13 threads), 88601b0 (16.1 min on 10 threads, beside
+R11's own checks), 98487ce (15.3 min on 13 threads), 9a7ca4f (15.9 min on 4 threads, beside R12), 81fea68
+(18.0 min on 4 threads, beside R13's finish and views) and 822edcc (18.8 min on 13 threads).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, func, capture and mbist | 889 ps, WNS >= 0 | +20.0 ps in func, capture and mbist (worst at `g_dsc[2]` `we_in`); +133.3 ps at TT, +189.6 ps at FF; R9: -55.5 ps at 14 endpoints, worst at `hdr_valid`; R7: -129.7 ps | R11 at 1855a12, sign-off |
-| hold at the fast corner | >= 0 | met in every mode at SS, TT and FF: +8.8 ps at FF in func, capture and mbist, +5.0 ps in shift; R8: -24.3 ps at FF at the ingress FIFO's entries | R11 at 1855a12, sign-off |
-| scan shift at 10 ns | met | setup +4.78 ns and hold +5.0 ps at FF; R8: hold -1.7 ps at SS on five counter snapshot crossings, R7: -64.6 ps at FF (336 endpoints) on the crossings between `clk` and `apb_pclk` | R11 at 1855a12, sign-off |
-| setup and hold uncertainty | 27 ps, 8 ps | in the SDC of every mode | constraints/rma.sdc; R11 sign-off sdc check at 1855a12 |
-| request throughput | >= 0.99 flit/cycle | 1.00 | bench run workload; R11 sign-off at 1855a12 |
-| response throughput | >= 0.99 flit/cycle | 1.00 | bench run read_stream; R11 sign-off at 1855a12 |
-| hit latency | <= 9 cycles | 9 (largest over all runs, in the model's traces); mean 7 in the bench | bench runs bursts and latency_traces; R11 sign-off at 1855a12 (mean 7) |
-| MBIST run, all macros | < 15,000 cycles | 12,970 in the bench on RTL and on R11's netlist (gatesim); 12,948 in the own netlist test through the TAP on R11's netlist, which also reads back a fault planted in a tag, a descriptor and a payload macro with its first failing address (tag 2 at 163, descriptor 5 at 77, payload 9 at 45) | R11 sign-off at 1855a12; `make mbist-netlist` in R11 at 1855a12 |
-| standard cells | about 50,000 (ceiling 100,000) | 67,386 synthesized, 87,560 placed with taps and fill aside (R9: 87,478) | R11 at 1855a12, `make check-vt` |
-| starting utilization | 50% | 50.2% at the floorplan (core 43,110 um2, held from RTL freeze); 57% after the ECO (24,551 um2 with the macros) | R11 at 1855a12, floorplan stage and fourth ECO round |
-| outline | about 4.5:1, die at most 45,500 um2 | 445.392 x 102.060 um die, 45,457 um2 (core 441.07 x 97.74 um, 4.51:1), as frozen at RTL freeze | R11 at 1855a12, sign-off goals |
-| SLVT share | <= 32% of instances | 1.1% (949 of 87,560 cells) | R11 at 1855a12, `make check-vt` |
-| signal layers | M1 to M7 | M2 to M7 used; M8 and M9 carry only the grid | R11 at 1855a12, sign-off |
-| power | (no target) | 54.8 mW in the workload run (R9: 54.8 mW) | R11 at 1855a12, sign-off power |
-| static IR drop | <= 3% at 1.25 times the larger of the write stream and MBIST | sign-off at the workload: 1.36% (VDD), 1.11% (VSS) at 1x; own check on R11's layout and netlist: parallel MBIST (73.0 mW, the larger case; write stream 51.3 mW) VDD 2.39%, VSS 2.32%, worst at hold buffers near x 195 um; write stream 1.78% and 1.46% | R11 sign-off ir at 1855a12; `make ir-check` in R11 at 1855a12 |
-| scan chains | 16, within 2% | 16 of 1,220 to 1,221 flops, 5 lockup latches; a shift through every chain and latch passes, and the capture patterns on `clk` and on `apb_pclk` unload the netlist's own next state with no wrong bit | R11 `make check-scan scan-shift scan-capture` at 1855a12 |
-| routing | no marker | none: the fourth ECO round routed 91 nets to no marker (493 / 64 / 56 / 3 / 3 / 0, 31 min with the repairs, 47.2 GB); R10's third routed 118 (475 / 77 / 69 / 1 / 1 / 0) | R11 at 1855a12, sign-off routing |
-| LVS and DRC | clean | LVS clean; DRC with no class beyond a stock block's | R11 at 1855a12, sign-off |
-| clocks | clock-pin slew <= 60 ps at TT, port skew <= 44.45 ps | clock-pin slew 45.0 ps, 0 of 19,649 pins over (R7: 76.3 ps at 7); port skew 34.1 ps at SS, 0 of 1,374 port registers over (R7: 49.7 ps at 13) | R11 at 1855a12, sign-off clocks |
-| slew | 320 ps | no pin over in any mode or corner, worst 318.1 ps at SS (R9: one pin, 336.8 ps; R8: 20 pins; R7: 46 pins, worst 784 ps) | R11 at 1855a12, sign-off electrical |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass, four not applicable, nothing pending; runs/signoff.csv has the row. Built in stages across runs R6 to R11, not in one clean-checkout run | R11 at 1855a12, `signoff run -j 13 --record` |
+| core clock, slow corner, func, capture and mbist | 889 ps, WNS >= 0 | +3.4 ps in func, capture and mbist (worst at `u_flit_path.u_buffer.slot_second[182]`); +143.5 ps at TT, +195.2 ps at FF; R11: +20.0 ps; R12: -87.0 ps at `hdr_valid`; R7: -129.7 ps | R13 at faaeb58, sign-off |
+| hold at the fast corner | >= 0 | met in every mode at SS, TT and FF: +8.2 ps at FF in func, capture and mbist, +5.5 ps in shift; R8: -24.3 ps at FF at the ingress FIFO's entries | R13 at faaeb58, sign-off |
+| scan shift at 10 ns | met | setup +4.78 ns and hold +5.5 ps at FF; removal at `apb_presetn` +11.3 ps at FF; R7: hold -64.6 ps at FF (336 endpoints) on the crossings between `clk` and `apb_pclk` | R13 at faaeb58, sign-off |
+| setup and hold uncertainty | 27 ps, 8 ps | in the SDC of every mode | constraints/rma.sdc; R13 sign-off sdc check at faaeb58 |
+| request throughput | >= 0.99 flit/cycle | 1.00 | bench run workload; R13 sign-off at faaeb58 |
+| response throughput | >= 0.99 flit/cycle | 1.00 | bench run read_stream; R13 sign-off at faaeb58 |
+| hit latency | <= 9 cycles | 9 (largest over all runs, in the model's traces); mean 7 in the bench | bench runs bursts and latency_traces; R13 sign-off at faaeb58 |
+| MBIST run, all macros | < 15,000 cycles | 12,970 in the bench on RTL and on R13's netlist (gatesim); 12,948 in the own netlist test through the TAP on R13's netlist, which also reads back a fault planted in a tag, a descriptor and a payload macro with its first failing address (tag 2 at 163, descriptor 5 at 77, payload 9 at 45) | R13 sign-off and `make mbist-netlist` at faaeb58 |
+| standard cells | about 50,000 (ceiling 100,000) | 67,386 synthesized, 86,975 placed with taps and fill aside (R11: 87,560) | R13 at faaeb58, `make check-vt` |
+| starting utilization | 50% | 50.2% at the floorplan (core 43,110 um2, held from RTL freeze); 57% at the finish (24,540 um2 with the macros) | R13, floorplan stage and finish |
+| outline | about 4.5:1, die at most 45,500 um2 | 445.392 x 102.060 um die, 45,457 um2 (core 441.07 x 97.74 um, 4.51:1), as frozen at RTL freeze | R13 at faaeb58, sign-off goals |
+| SLVT share | <= 32% of instances | 0.5% (469 of 86,975 cells) | R13 at faaeb58, `make check-vt` |
+| signal layers | M1 to M7 | M2 to M7 used; M8 and M9 carry only the grid | R13 at faaeb58, sign-off routing |
+| power | (no target) | 54.7 mW in the workload run (R11: 54.8 mW) | R13 at faaeb58, sign-off power |
+| static IR drop | <= 3% at 1.25 times the larger of the write stream and MBIST | sign-off at the workload: 1.37% (VDD), 1.11% (VSS) at 1x; own check on R13's layout and netlist: parallel MBIST (72.9 mW, the larger case; write stream 51.2 mW) VDD 2.40%, VSS 2.34%, worst at hold buffers near x 195 um; write stream 1.80% and 1.47% | R13 sign-off ir and `make ir-check` at faaeb58 |
+| scan chains | 16, within 2% | 16 of 1,220 to 1,221 flops, 5 lockup latches; a shift through every chain and latch passes, and the capture patterns on `clk` and on `apb_pclk` unload the netlist's own next state with no wrong bit | R13 `make check-scan scan-shift scan-capture` at faaeb58 |
+| routing | no marker | none: the second ECO round routed 1,137 nets to no marker (1,790 / 179 / 112 / 0, 41 min with the repairs); the third and fourth rounds found nothing to repair | R13 at 53ad4ad, ECO stage; sign-off routing at faaeb58 |
+| LVS and DRC | clean | LVS clean; DRC with no class beyond a stock block's | R13 at faaeb58, sign-off |
+| clocks | clock-pin slew <= 60 ps at TT, port skew <= 44.45 ps | clock-pin slew 44.4 ps, 0 of 19,649 pins over (R7: 76.3 ps at 7); port skew 39.6 ps at SS, 0 of 1,374 port registers over (R7: 49.7 ps at 13) | R13 at faaeb58, sign-off clocks |
+| slew | 320 ps | no pin over in any mode or corner, worst 318.6 ps at SS (R7: 46 pins, worst 784 ps) | R13 at faaeb58, sign-off electrical |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass, four not applicable, nothing pending; runs/signoff.csv has the row | R13 at faaeb58, `make signoff` |
 
 Figures that involve a macro rest on the fakeram abstract views, which have typical timing only and a
 placeholder power model, so they are estimates.
@@ -155,49 +141,46 @@ are never committed.
 
 signoff/pending is empty since R11; the run records have the detail.
 
-- R13 (`make NUM_CORES=13 signoff` at commit 53ad4ad, on R12's clean-checkout stages up to the detailed
-  route) was stopped as the sign-off command began. Resumed on its build folder, the same make runs only the
-  sign-off command and the own checks (about 1.5 hours). From an empty folder the whole make takes about
-  5 hours on this machine with R13's two repairing rounds: 1.5 hours to the detailed route, about 45
-  minutes for each ECO round that repairs and 5 for one that does not, 25 minutes for the finish and views,
-  then sign-off (61 minutes in R11) and the own checks.
-- R13's setup margin is +3.4 ps by the flow's reading. The ECO stage repairs setup to +20 ps on placement
-  estimates of the nets it changes, and the routed wires took 18.9 ps of that back in R13's second round;
-  a round repairs only below zero, so the later rounds left it there.
-- `signoff run signoff/rma.toml --release` (the release bars) has not been run on R11, and no release
+- R14, `make NUM_CORES=13 signoff` in a fresh clone of faaeb58 with an empty build folder, had not ended
+  when this was written. From an empty folder the whole make takes about 6.5 hours on this machine: 1.5
+  hours to the detailed route, about 45 minutes for each ECO round that repairs and 5 for one that does
+  not, 25 minutes for the finish and views, 75 minutes of sign-off and 35 of own checks.
+- `signoff run signoff/rma.toml --release` (the release bars) has not been run on R13, and no release
   after 1.0 has been made.
-- Margins at sign-off are thin: setup +20.0 ps at SS, hold +5.0 ps in shift and +8.8 ps at FF in the
-  functional modes, and the worst slew 318.1 ps against 320 ps.
-- The ECO stage needs four rounds. Each round's router visits the whole block in every pass (about 10
-  minutes a pass at 13 threads), even for the 91 nets of R11's fourth round. The first round's clock
-  steps change clock nets that its hold repair then judges on their old wires; doing the clock steps in the
-  tree stage would let every later repair see the routed tree and could save a round.
+- Margins at sign-off are thin: setup +3.4 ps at SS, hold +5.5 ps in shift and +8.2 ps at FF in the
+  functional modes, and the worst slew 318.6 ps against 320 ps. The ECO stage repairs setup to +20 ps on
+  placement estimates of the nets it changes, and the routed wires took 18.9 ps of that back in R13's
+  second round; a round repairs only below zero, so the later rounds left it there.
+- The ECO stage needs up to four rounds. Each round's router visits the whole block in every pass (about
+  10 minutes a pass at 13 threads), even for a few nets. The first round's clock steps change clock nets
+  that its hold repair then judges on their old wires; doing the clock steps in the tree stage would let
+  every later repair see the routed tree and could save a round.
 - A resized cell's nets lose their extracted wires to the placement estimate until they are routed again,
   and the stage's last report, taken in the same session after extraction, still carries such estimates
   (R10: -0.2 ps there, -8.9 ps in a fresh session on the same database). The figures in the run records
   come from fresh sessions or from sign-off.
 - The setup repair in the ECO stage only resizes cells: buffering and buffer removal need whole global
   routes, which the routed database does not hold (RSZ-0075; RSZ-0074 stopped R11's fourth round twice).
-- The flow's own timing figures chose the port budgets' reference registers on whatever wires were loaded
-  when the SDC was read. Read ahead of the parasitics, as the finish stage and the stage reports did, a
-  table entry's register was chosen, and R11's ingress input registers read -1.8 ps of hold at FF against
-  sign-off's +8.8 ps; with the SPEF read first, the same database reads +9.9 ps. The stage reports
-  (flow/report_stage.tcl) now read the parasitics first; the finish stage's report still reads the SDC
-  first. The ECO stage's repairs always read the SPEF first and were not affected.
+- The flow's own timing figures choose the port budgets' reference registers through the sign-off SDC
+  helper on the session as loaded. Read ahead of the parasitics, as the finish stage's report still does,
+  a table entry's register was chosen, and R11's ingress input registers read -1.8 ps of hold at FF
+  against sign-off's +8.8 ps. In shift, with `scan_en` at 1, the kit's clock-gate arc (condition
+  `(ENA) + (!ENA * SE)`) leaves the gated registers out of the mean arrival, and R13's removal check at
+  `apb_presetn` read -8.8 ps at FF in the stage report against sign-off's +11.3 ps. Both are readings of
+  the flow's reports only: the ECO stage's repairs read the SPEF first and leave `scan_en` free.
 - The detailed router peaked at 47.2 GB in R11's fourth round on 13 threads, on a machine with 47 GiB
   and no swap, so nothing else of size can run beside a route.
 - The ECO stage's own count of clock pins over the limit took in the clock inputs of the gates in R8 (51,
   worst 173.1 ps at the ingress FIFO's gate copies); sign-off does not count them, and commit 1042942
   counts register clock pins only. The gates' clock inputs on the long leaf nets of the gate trees stay
   slow.
-- Power: 54.8 mW in R11, with 3,966 functional and 626 shift hold buffers in R8's ECO round, 844 and 187
-  in R9's, 25 in R10's and 33 in R11's, on top of the tree stage's 6,236.
+- Power: 54.7 mW in R13, with 4,055 functional and 540 shift hold buffers in its first ECO round and 371
+  and 168 in its second, on top of the tree stage's 6,236.
 - The ECO stage sets the route stage's layer adjustments itself, a copy of five lines. Moving them into
   setup.tcl changes every stage's stamp, so that waits for a run that starts from synthesis.
 - Mutants: all 30 of the full draw are caught (one more is equivalent) and 19 of 20 of the control draw
-  (`signoff run --only mutants` at commit 359d0b1). The one survivor, the idle start's re-read term in the
-  cache port, changes no output: the term can be high only in the cycle after an operation used the port,
-  and then either the operation's decision is pending or the fill and revocation control holds no valid
-  operation, so the start condition is 0 either way. This was proved unbounded with SBY (abc pdr) on a copy
-  of the cache port with the fill and revocation control and every other input free; the harness is not
-  kept in the repository.
+  (R13's sign-off run). The one survivor, the idle start's re-read term in the cache port, changes no
+  output: the term can be high only in the cycle after an operation used the port, and then either the
+  operation's decision is pending or the fill and revocation control holds no valid operation, so the start
+  condition is 0 either way. This was proved unbounded with SBY (abc pdr) on a copy of the cache port with
+  the fill and revocation control and every other input free; the harness is not kept in the repository.
