@@ -91,7 +91,7 @@ the outline stays as frozen.
 The project needs the machine's `signoff` command (the project's sign-off), OpenROAD, Yosys with its
 built-in `read_slang`, OpenROAD-flow-scripts (`$FLOW_HOME`, for synthesis and the ASAP7 platform),
 OpenSTA (`sta`) and `tclsh` for the hand-off check, Verilator, Icarus Verilog, KLayout with its Python module
-(`$PYTHON_EXE`), jq, and rumur from Debian's
+(`$PYTHON_EXE`), jq, SymbiYosys (`sby`) with ABC for `make mutant-proof`, and rumur from Debian's
 packages for `make model`. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`; none of its files are
 copied here.
 
@@ -101,6 +101,8 @@ copied here.
 |---|---|
 | `make test` | the test command: `signoff run signoff/rma.toml --only lock,design,bench,coverage,mutants` on the RTL |
 | `make model` | the two rumur models of the revocation protocol and the lookup pipeline (about 8 minutes) |
+| `make mutant-proof` | SBY (abc pdr) proof that the control draw's surviving mutant changes no output (formal/, about 2 s); fails on a counterexample, a timeout (300 s) or an undecided proof |
+| `make mutant-proof-case` | the same proof on a copy of the RTL with tests/cases/op_valid_after_grant.patch applied, which must fail on the proof's assertion |
 | `make synth`, `make floorplan`, `make place` | synthesis, floorplan and placement, each stage saving a database under build/flow |
 | `make cts`, `make global-route`, `make route`, `make eco`, `make finish` | scan stitching and clock tree, global and detailed routing, the ECO stage, fill and GDS |
 | `make views` | the hand-off views in build/flow/views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC by mode and the pin-order CSV |
@@ -129,6 +131,7 @@ are never committed.
 | rtl/ | the RTL, one module per file; `rma.sv` is the top, `rma_pkg.sv` the shared formats |
 | tb/ | the self-checking bench, its agents and scoreboard, and the block's own fakeram models |
 | model/ | the reference model and the rumur protocol models |
+| formal/ | the SBY harness and configuration of the mutant proof |
 | constraints/ | SDC by mode (func, shift, capture, mbist) |
 | flow/ | ORFS synthesis settings and the project's Tcl stages |
 | scripts/ | the project's own checks |
@@ -180,7 +183,12 @@ signoff/pending is empty since R11; the run records have the detail.
   setup.tcl changes every stage's stamp, so that waits for a run that starts from synthesis.
 - Mutants: all 30 of the full draw are caught (one more is equivalent) and 19 of 20 of the control draw
   (R13's sign-off run). The one survivor, the idle start's re-read term in the cache port, changes no
-  output: the term can be high only in the cycle after an operation used the port, and then either the
-  operation's decision is pending or the fill and revocation control holds no valid operation, so the start
-  condition is 0 either way. This was proved unbounded with SBY (abc pdr) on a copy of the cache port with
-  the fill and revocation control and every other input free; the harness is not kept in the repository.
+  output. The term can be high only in the cycle after an operation used the port. Either that operation's
+  decision is then pending, or it was a fill in its write cycle, and the fill and revocation control holds
+  no valid operation until the tag compare's op_done ends it two cycles after the grant.
+  `make mutant-proof` proves unbounded with SBY (abc pdr) that `header_again` is never high while
+  `op_valid` is high and `op_decide` low, so both grants are 0 there whatever the idle start. The harness
+  instantiates the cache port, the tag compare and the fill and revocation control from rtl/ with every
+  other input free, and the proof takes about 2 s. Without the tag compare, with op_done free, the property
+  does not hold. `make mutant-proof-case` shows the proof failing on a fill and revocation control that
+  keeps op_valid up after the grant. Neither target is among the own checks of `make signoff`.
