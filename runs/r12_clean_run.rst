@@ -272,6 +272,68 @@ four-state reset run, the hand-off SDC in every mode at SS and FF, the Vt share 
 0.5%) and the IR check (parallel MBIST 72.9 mW, the larger case: VDD 2.40%, VSS 2.34% at 1.25 times;
 write stream 51.2 mW: 1.80% and 1.47%). Each check's failing case failed as it should.
 
+Run R14
+-------
+
+R14 is ``make NUM_CORES=13 signoff`` in a fresh clone of commit faaeb58 with an empty build folder, so
+every stage ran from the committed files of one commit. It ran alone on the machine except during R13's
+sign-off and own checks, which overlapped synthesis to the global route, and a CI run, which overlapped
+the third and fourth ECO rounds, the finish and the views. Every stage gave R12's and R13's figures exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - peak memory (GB)
+     - result, the same as in R12 and R13
+   * - synthesis
+     - 77
+     - 0.5
+     - the R6 netlist
+   * - floorplan, six steps
+     - 51
+     - 0.5
+     - outline, macros, pins, taps, grid, scan flops
+   * - placement, four steps
+     - 544
+     - 1.5
+     - global, repair, detail, chain stitching
+   * - tree
+     - 611
+     - 2.1
+     - setup +0.4 ps at SS, hold +1.1 ps at FF (placement estimates)
+   * - global route
+     - 1,598
+     - 3.5
+     - no overflow, 1,320,330 um of guides
+   * - detailed route, five passes
+     - 2,603
+     - 41.4
+     - 19,762, 1,928, 876, 9 and 0 markers
+   * - ECO round 1
+     - 2,673
+     - 45.1
+     - 10,015 nets routed again, 15,150 to 0 markers in seven passes; setup -45.8 ps, hold -1.6 ps
+   * - ECO round 2
+     - 1,882
+     - 45.0
+     - 1,137 nets routed again (one DRT-1231 retry), 1,790 to 0 markers in four passes; setup +3.4 ps, hold +8.9 ps
+   * - ECO rounds 3 and 4
+     - 224, 216
+     - 5.5
+     - nothing to repair
+   * - finish
+     - 294
+     - 4.2
+     - no antenna violation, no router marker, 24,540 um2 (57% utilization)
+
+The second round's router again met DRT-1231 on the scan-enable pin of
+``u_config.u_apb_regs.shadow[104]`` and routed the cell's five nets again, as in R13. The round took 31
+minutes against R13's 41 for the same work; the machine's speed varies by that much between days. The run
+then built the views and began the sign-off command; its verdict and the own checks were still to come
+when this record was written.
+
 Removal in shift, traced
 ------------------------
 

@@ -329,6 +329,18 @@ with placement or global-route parasitics as the stage column says.
      - 4,595 and 539 hold buffers in the first two rounds
      - 24,540 (with the macros, at the finish)
      - 57%
+   * - R14
+     - 3f644aa, flow of commit faaeb58: ``make signoff`` from a clean checkout and an empty build folder
+     - GDS and hand-off views, every stage with R12's and R13's figures; sign-off running when recorded
+     - +3.4 (the second round's report; the third and fourth repaired nothing)
+     - 0
+     - not yet read
+     - +8.9 (FF, flow's constraints)
+     - 0
+     - 19,762, 1,928, 876, 9 and 0 router markers in the route stage; 0 after each round
+     - 4,595 and 539 hold buffers in the first two rounds
+     - 24,540 (with the macros, at the finish)
+     - 57%
 
 The outline of P1 to P3 and C1 is 446.2 x 102.1 um (core 441.9 x 97.7 um, 4.52:1), and of C2 and R2, on the
 frozen RTL, 445.4 x 102.1 um (core 441.1 x 97.7 um), each set from the synthesized area at 50% utilization. Shift mode (10 ns) has more than 4.9 ns of slack in every run.

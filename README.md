@@ -19,8 +19,9 @@ Every stage of R13's database was built by that make in one clone, which began c
 folder: synthesis to the detailed route at commit 9a7ca4f (run R12), the four ECO rounds, the finish and the
 views at commit 53ad4ad, and the sign-off command and the own checks at commit faaeb58. No stage's inputs
 differ between these three commits, so the same make at faaeb58 from an empty folder runs the same scripts
-on the same inputs. Run R14 is that make, in a fresh clone of faaeb58 with an empty build folder; its
-result is in runs/r12_clean_run.rst once it ends.
+on the same inputs. Run R14 is that make, in a fresh clone of faaeb58 with an empty build folder. Every
+stage of R14 up to the views gave R13's figures exactly; its sign-off command and own checks were running
+when this was written (runs/r12_clean_run.rst).
 
 Since R11, which passed sign-off on a database built across runs R6 to R11 by six different commits:
 
@@ -47,7 +48,8 @@ release run (runs/r6_release.rst), and R2 the frozen RTL of commit 47a6d97 throu
 HOME at commits 994763c (13.4 min on 12 threads), b4fc07f (12.6 min), 41a77be (12.8 min on 10 threads),
 3f6db17 (14.0 min on 13 threads), 799b482 (14.0 min on 13 threads), 88601b0 (16.1 min on 10 threads, beside
 R11's own checks), 98487ce (15.3 min on 13 threads), 9a7ca4f (15.9 min on 4 threads, beside R12), 81fea68
-(18.0 min on 4 threads, beside R13's finish and views) and 822edcc (18.8 min on 13 threads).
+(18.0 min on 4 threads, beside R13's finish and views), 822edcc (18.8 min on 13 threads) and 39a77cb
+(13.1 min on 4 threads, beside R14's last ECO rounds, finish and views).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -145,7 +147,7 @@ are never committed.
 signoff/pending is empty since R11; the run records have the detail.
 
 - R14, `make NUM_CORES=13 signoff` in a fresh clone of faaeb58 with an empty build folder, had not ended
-  when this was written. From an empty folder the whole make takes about 6.5 hours on this machine: 1.5
+  when this was written. From an empty folder the whole make takes 5.5 to 6.5 hours on this machine: 1.5
   hours to the detailed route, about 45 minutes for each ECO round that repairs and 5 for one that does
   not, 25 minutes for the finish and views, 75 minutes of sign-off and 35 of own checks.
 - `signoff run signoff/rma.toml --release` (the release bars) has not been run on R13, and no release
