@@ -265,6 +265,49 @@ exit status 0 after 110 minutes (sign-off 75 minutes, own checks 35), with a pea
      - clean, stock DRC classes only
      - clean, stock DRC classes only
 
+The worst setup path at SS, from sign-off's report in func mode (capture and mbist report the same path),
+with the clock paths cut short:
+
+.. code-block:: text
+
+   Startpoint: u_flit_path.u_ingress.u_fifo.read_index[1]$_SDFFE_PN0P_
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_flit_path.u_buffer.slot_second[182]$_DFF_P_
+             (rising edge-triggered flip-flop clocked by clk)
+     ...
+                       0.0224    0.0005    0.4782 ^ u_flit_path.u_ingress.u_fifo.read_index[1]$_SDFFE_PN0P_/CLK
+        2    3.1762    0.0214    0.0467    0.5249 v u_flit_path.u_ingress.u_fifo.read_index[1]$_SDFFE_PN0P_/QN
+        3   10.3168    0.0145    0.0222    0.5471 v place34576/Y (BUFx12f_ASAP7_75t_SL)
+        3    4.8415    0.0101    0.0108    0.5580 ^ _077169_/Y (INVx13_ASAP7_75t_L)
+        3    7.2554    0.0349    0.0201    0.5780 v _077217_/Y (NAND2x2_ASAP7_75t_L)
+       13   21.8342    0.0297    0.0380    0.6161 v place32317/Y (BUFx10_ASAP7_75t_SL)
+        4    3.6721    0.0224    0.0482    0.6643 v place32313/Y (BUFx2_ASAP7_75t_L)
+       28   35.6957    0.0682    0.0406    0.7049 v place32312/Y (BUFx5_ASAP7_75t_SL)
+       45   54.9966    0.0582    0.0771    0.7820 v place32311/Y (BUFx10_ASAP7_75t_SL)
+       52   67.1567    0.0695    0.0759    0.8579 v place32310/Y (BUFx10_ASAP7_75t_SL)
+        1    0.7975    0.0511    0.0780    0.9359 ^ _078411_/Y (OAI22x1_ASAP7_75t_L)
+        1    0.4643    0.0163    0.0119    0.9478 v _078412_/Y (INVx1_ASAP7_75t_L)
+        1    0.6616    0.0190    0.0427    0.9905 v _078416_/Y (OA211x2_ASAP7_75t_L)
+        1    1.2405    0.0226    0.0388    1.0293 v _078417_/Y (AO221x1_ASAP7_75t_L)
+        1   18.7854    0.0990    0.0529    1.0822 v _078418_/Y (OA21x2_ASAP7_75t_L)
+        2   25.3794    0.0248    0.0726    1.1549 v place30712/Y (BUFx24_ASAP7_75t_L)
+        3    2.2971    0.0484    0.0562    1.2111 ^ _078419_/Y (NOR2x1_ASAP7_75t_L)
+        1    0.5550    0.0151    0.0318    1.2429 ^ _081470_/Y (OA21x2_ASAP7_75t_L)
+                       0.0151    0.0000    1.2430 ^ u_flit_path.u_buffer.slot_second[182]$_DFF_P_/D
+                                           1.2430   data arrival time
+     ...
+                       0.0249    0.0004    1.2728 ^ u_flit_path.u_buffer.slot_second[182]$_DFF_P_/CLK
+                                -0.0270    1.2458   clock uncertainty
+                                 0.0236    1.2694   clock reconvergence pessimism
+                                -0.0231    1.2463   library setup time
+                                           1.2463   data required time
+   -------------------------------------------------------------------------------------
+                                           1.2463   data required time
+                                          -1.2430   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.0034   slack (MET)
+   
+
 The own checks passed on R13's layout and netlist: scan (16 chains of 1,220 to 1,221 flops, 5 lockup
 latches) and the shift through every chain, the capture on each scanned clock, MBIST through the TAP on
 the final netlist (12,948 cycles, and a planted fault in each macro kind read back with its address), the
