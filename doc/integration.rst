@@ -384,4 +384,4 @@ These faults on the reset path stay untestable, by scan and by this procedure al
 Sign-off status
 ---------------
 
-Release 1.0 (run R6), whose views and figures these notes give, is not signed off: it was taken through every stage to the GDS, the views and the sign-off, which failed. Later runs passed sign-off with every own check passing: R11, on a database built in stages across runs R6 to R11, and R13, whose database was built by one ``make signoff`` in a clean clone (see the README). No release has been made from either, so their views and figures are not the ones in these notes. Every figure that involves a macro rests on the fakeram abstract views and is an estimate.
+Release 1.0 (run R6), whose views and figures these notes give, is not signed off: it was taken through every stage to the GDS, the views and the sign-off, which failed. Later runs passed sign-off with every own check passing: R11, on a database built in stages across runs R6 to R11, and R13 and R14, whose database was built by ``make signoff`` in a clean clone (R14 from an empty build folder at one commit; see the README). No release has been made from them, so their views and figures are not the ones in these notes. Every figure that involves a macro rests on the fakeram abstract views and is an estimate.

@@ -370,12 +370,37 @@ the third and fourth ECO rounds, the finish and the views. Every stage gave R12'
      - 294
      - 4.2
      - no antenna violation, no router marker, 24,540 um2 (57% utilization)
+   * - views
+     - about 960
+     - not measured
+     - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, pin order
+   * - sign-off command
+     - about 3,240
+     - not measured
+     - SIGNOFF PASS, every item as in R13's sign-off
+   * - own checks
+     - about 1,500
+     - not measured
+     - all passed, with R13's figures
 
 The second round's router again met DRT-1231 on the scan-enable pin of
 ``u_config.u_apb_regs.shadow[104]`` and routed the cell's five nets again, as in R13. The round took 31
-minutes against R13's 41 for the same work; the machine's speed varies by that much between days. The run
-then built the views and began the sign-off command; its verdict and the own checks were still to come
-when this record was written.
+minutes against R13's 41 for the same work; the machine's speed varies by that much between days.
+
+The sign-off command gave SIGNOFF PASS with 30 checks passed and four not applicable. Each of its 422
+items read exactly as in R13's sign-off (the same slacks, paths, counts and drops), and the runs/signoff.csv
+that it wrote is R13's, byte for byte. The own checks then passed with R13's figures: scan and the shift
+through every chain, capture, MBIST on the final netlist (12,948 cycles), the four-state reset run, the
+hand-off SDC in every mode, the Vt share (0.5%) and the IR check (2.40% and 2.34% at 1.25 times parallel
+MBIST). make exited with status 0.
+
+The make ran in two parts, since the detailed route could not share the machine's memory with R13's
+sign-off: synthesis to the global route took 2,882 s, a wait of 60 minutes followed, and the rest took
+13,584 s. Without the wait, ``make signoff`` from a clean checkout took 4.6 hours, with a peak of 45.1 GB
+in the ECO rounds' router.
+
+R14 is the run that the done criterion asks for: ``make signoff`` from a clean checkout, at one commit,
+ending in SIGNOFF PASS with every own check passing. Its database is R13's, stage for stage.
 
 Removal in shift, traced
 ------------------------

@@ -331,13 +331,13 @@ with placement or global-route parasitics as the stage column says.
      - 57%
    * - R14
      - 3f644aa, flow of commit faaeb58: ``make signoff`` from a clean checkout and an empty build folder
-     - GDS and hand-off views, every stage with R12's and R13's figures; sign-off running when recorded
-     - +3.4 (the second round's report; the third and fourth repaired nothing)
+     - GDS, hand-off views and full sign-off: SIGNOFF PASS, every own check passed; every stage and sign-off item as in R13
+     - +3.4 (sign-off)
      - 0
-     - not yet read
-     - +8.9 (FF, flow's constraints)
+     - +3.4
+     - met in every mode at every corner: +8.2 (FF) in func, capture and mbist, +5.5 in shift
      - 0
-     - 19,762, 1,928, 876, 9 and 0 router markers in the route stage; 0 after each round
+     - 19,762, 1,928, 876, 9 and 0 router markers in the route stage; 0 after each round; sign-off DRC stock classes only, LVS clean
      - 4,595 and 539 hold buffers in the first two rounds
      - 24,540 (with the macros, at the finish)
      - 57%

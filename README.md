@@ -12,16 +12,14 @@ full scan, clock gating, an IEEE 1149.1 TAP and memory BIST.
 **Release 1.0** is commit b532a2a (run R6, runs/r6_release.rst). It ended **SIGNOFF FAIL**, and that
 release is not signed off.
 
-The latest run to finish is **R13** (runs/r12_clean_run.rst), and it ended **SIGNOFF PASS**:
-`make NUM_CORES=13 signoff` ran `signoff run signoff/rma.toml -j 13 --record` (30 checks passed, four not
-applicable, nothing in signoff/pending) and then every own check, which all passed, and exited with status 0.
-Every stage of R13's database was built by that make in one clone, which began clean with an empty build
-folder: synthesis to the detailed route at commit 9a7ca4f (run R12), the four ECO rounds, the finish and the
-views at commit 53ad4ad, and the sign-off command and the own checks at commit faaeb58. No stage's inputs
-differ between these three commits, so the same make at faaeb58 from an empty folder runs the same scripts
-on the same inputs. Run R14 is that make, in a fresh clone of faaeb58 with an empty build folder. Every
-stage of R14 up to the views gave R13's figures exactly; its sign-off command and own checks were running
-when this was written (runs/r12_clean_run.rst).
+The design is **signed off**. Run **R14**, `make NUM_CORES=13 signoff` in a clean checkout of commit
+faaeb58 with an empty build folder, rebuilt every stage from synthesis to the GDS and the hand-off views,
+ran `signoff run signoff/rma.toml -j 13 --record`, which ended **SIGNOFF PASS** (30 checks passed, four
+not applicable, nothing in signoff/pending), and then every own check, which all passed; make exited with
+status 0 (runs/r12_clean_run.rst). Run R13 built the same database in one clone across commits 9a7ca4f,
+53ad4ad and faaeb58, whose stage inputs are the same, and its sign-off gave every item exactly as R14's.
+The figures below are R13's and R14's alike. The RTL is that of commit 3f644aa; commits after faaeb58
+change documents and add the mutant proof (formal/), and change no input of a stage.
 
 Since R11, which passed sign-off on a database built across runs R6 to R11 by six different commits:
 
@@ -32,7 +30,7 @@ Since R11, which passed sign-off on a database built across runs R6 to R11 by si
   estimates of the nets it changes, and the rerouted wires took most of that back.
 - Hold, slew, clocks, IR drop, routing, DRC and LVS stay met, with the figures below.
 
-Closed in R13: setup and hold in every mode at every corner, slew and load, clocks, routing, DRC and LVS,
+Closed in R13 and R14: setup and hold in every mode at every corner, slew and load, clocks, routing, DRC and LVS,
 IR drop (sign-off and own check), the bench, coverage and mutants, equivalence, clock-domain crossings,
 scan and MBIST on the final netlist, the hand-off SDC check and the outline. The design review's four
 findings after placement (A1 to A4) are closed by the runs and tests named in doc/design_review.rst. The
@@ -40,8 +38,9 @@ open items are listed at the end.
 
 ## Targets and results
 
-Run R13 is the RTL of commit 3f644aa (the RTL has not changed since) through the flow of commit 53ad4ad,
-signed off at commit faaeb58 (runs/r12_clean_run.rst). Its sign-off run wrote runs/signoff.csv. R11 is in
+Runs R13 and R14 are the RTL of commit 3f644aa (the RTL has not changed since) through the flow of commit
+53ad4ad, signed off at commit faaeb58 (runs/r12_clean_run.rst); where the table names R13, R14 gave the
+same figure. Their sign-off runs wrote the same runs/signoff.csv. R11 is in
 runs/r10_eco_rounds.rst, R9 and R8 in runs/r8_clock_steps.rst, R7 in runs/r7_clock_gates.rst, R6 is the
 release run (runs/r6_release.rst), and R2 the frozen RTL of commit 47a6d97 through the flow of commit
 578467f. Bench figures are those of R13's sign-off run. `.ci/run` passed from a clean clone with an empty
@@ -73,7 +72,7 @@ R11's own checks), 98487ce (15.3 min on 13 threads), 9a7ca4f (15.9 min on 4 thre
 | LVS and DRC | clean | LVS clean; DRC with no class beyond a stock block's | R13 at faaeb58, sign-off |
 | clocks | clock-pin slew <= 60 ps at TT, port skew <= 44.45 ps | clock-pin slew 44.4 ps, 0 of 19,649 pins over (R7: 76.3 ps at 7); port skew 39.6 ps at SS, 0 of 1,374 port registers over (R7: 49.7 ps at 13) | R13 at faaeb58, sign-off clocks |
 | slew | 320 ps | no pin over in any mode or corner, worst 318.6 ps at SS (R7: 46 pins, worst 784 ps) | R13 at faaeb58, sign-off electrical |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass, four not applicable, nothing pending; runs/signoff.csv has the row | R13 at faaeb58, `make signoff` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass, four not applicable, nothing pending, and every own check passes; runs/signoff.csv has the row | R14 at faaeb58, `make signoff` from a clean checkout; R13 the same |
 
 Figures that involve a macro rest on the fakeram abstract views, which have typical timing only and a
 placeholder power model, so they are estimates.
@@ -146,12 +145,11 @@ are never committed.
 
 signoff/pending is empty since R11; the run records have the detail.
 
-- R14, `make NUM_CORES=13 signoff` in a fresh clone of faaeb58 with an empty build folder, had not ended
-  when this was written. From an empty folder the whole make takes 5.5 to 6.5 hours on this machine: 1.5
-  hours to the detailed route, about 45 minutes for each ECO round that repairs and 5 for one that does
-  not, 25 minutes for the finish and views, 75 minutes of sign-off and 35 of own checks.
-- `signoff run signoff/rma.toml --release` (the release bars) has not been run on R13, and no release
-  after 1.0 has been made.
+- From an empty folder `make signoff` takes 4.5 to 6.5 hours on this machine (R14: 4.6 hours): about 1.5
+  hours to the detailed route, 30 to 45 minutes for each ECO round that repairs and 5 for one that does
+  not, 20 to 25 minutes for the finish and views, 55 to 75 minutes of sign-off and 25 to 35 of own checks.
+- `signoff run signoff/rma.toml --release` (the release bars) has not been run on R13 or R14, and no
+  release after 1.0 has been made.
 - Margins at sign-off are thin: setup +3.4 ps at SS, hold +5.5 ps in shift and +8.2 ps at FF in the
   functional modes, and the worst slew 318.6 ps against 320 ps. The ECO stage repairs setup to +20 ps on
   placement estimates of the nets it changes, and the routed wires took 18.9 ps of that back in R13's
