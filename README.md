@@ -61,7 +61,7 @@ R11's own checks), 98487ce (15.3 min on 13 threads), 9a7ca4f (15.9 min on 4 thre
 | hit latency | <= 9 cycles | 9 (largest over all runs, in the model's traces); mean 7 in the bench | bench runs bursts and latency_traces; R13 sign-off at faaeb58 |
 | MBIST run, all macros | < 15,000 cycles | 12,970 in the bench on RTL and on R13's netlist (gatesim); 12,948 in the own netlist test through the TAP on R13's netlist, which also reads back a fault planted in a tag, a descriptor and a payload macro with its first failing address (tag 2 at 163, descriptor 5 at 77, payload 9 at 45) | R13 sign-off and `make mbist-netlist` at faaeb58 |
 | standard cells | about 50,000 (ceiling 100,000) | 67,386 synthesized, 86,975 placed with taps and fill aside (R11: 87,560) | R13 at faaeb58, `make check-vt` |
-| starting utilization | 50% | 50.2% at the floorplan (core 43,110 um2, held from RTL freeze); 57% at the finish (24,540 um2 with the macros) | R13, floorplan stage and finish |
+| starting utilization | 50% | 50.2% at the floorplan (core 43,110 um2, held from RTL freeze); 57% at the finish (24,540 um2 with the macros) | R13 (floorplan at 9a7ca4f, finish at 53ad4ad) and R14 at faaeb58, the same |
 | outline | about 4.5:1, die at most 45,500 um2 | 445.392 x 102.060 um die, 45,457 um2 (core 441.07 x 97.74 um, 4.51:1), as frozen at RTL freeze | R13 at faaeb58, sign-off goals |
 | SLVT share | <= 32% of instances | 0.5% (469 of 86,975 cells) | R13 at faaeb58, `make check-vt` |
 | signal layers | M1 to M7 | M2 to M7 used; M8 and M9 carry only the grid | R13 at faaeb58, sign-off routing |
