@@ -48,7 +48,8 @@ HOME at commits 994763c (13.4 min on 12 threads), b4fc07f (12.6 min), 41a77be (1
 3f6db17 (14.0 min on 13 threads), 799b482 (14.0 min on 13 threads), 88601b0 (16.1 min on 10 threads, beside
 R11's own checks), 98487ce (15.3 min on 13 threads), 9a7ca4f (15.9 min on 4 threads, beside R12), 81fea68
 (18.0 min on 4 threads, beside R13's finish and views), 822edcc (18.8 min on 13 threads) and 39a77cb
-(13.1 min on 4 threads, beside R14's last ECO rounds, finish and views).
+(13.1 min on 4 threads, beside R14's last ECO rounds, finish and views) and 9230dd0 (11.9 min on 13
+threads; later commits change only this README).
 
 | target | specification | measured | run |
 |---|---|---|---|
