@@ -185,6 +185,46 @@ The four changes above and the first routed run R2 were reviewed the same way, b
 
 The same review traced most of R2's detailed-route markers to the via stacks of A3, and named three hot spots that the placement did not relieve: the row band above the macro group, the west edge, and the table's slot comparator near x 356 to 366 um. These are closure work and are covered by the run records.
 
+Review of the signed-off design and release 1.0
+------------------------------------------------
+
+After runs R13 and R14 signed the design off, the project was read again without running a flow: the README, the run records, the sign-off report's worst path, the constraints, the floorplan and macro placement scripts, the integration notes and the routed picture. The floorplan, the constraints by mode and the bounded crossings held up. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 28 20
+
+   * - case
+     - failing case
+     - severity
+     - change
+     - covered by
+   * - no signed-off release (B1)
+     - Release 1.0 is run R6's layout, which failed sign-off (35 router markers, 6 LVS shorts, setup -114.3 ps), and the integration notes gave R6's clock arrivals (a 183 ps ``clk`` spread at SS), reference arrivals, power and IR. The release bars (``signoff run --release``) had never been run.
+     - high
+     - Release 1.1 from the signed-off stage inputs of commit faaeb58, with ``make signoff`` and ``signoff run --release``, and the integration notes and README at the release run's figures.
+     - release run R15 (runs/r15_release.rst)
+   * - hand-off views only in the build folder (B2)
+     - The views existed only under build/flow/views, so nothing showed that a rebuild gives the views that were handed over, and no release carried the pin order or the abstract.
+     - medium
+     - The release's views are committed in handoff/ by ``make handoff`` (GDS with its dates cleared and the netlist compressed), and sign-off compares them with each build's (``[[rebuilt]]``). The SPEF stays a built view.
+     - sign-off rebuilt check in release run R15
+   * - thin timing margins (B3)
+     - Setup +3.4 ps at SS at the payload buffer's ``slot_second[182]``: the ingress FIFO's read index drives the 256-bit slot select through five buffer levels (fanout 13 to 52), and its clock arrives 94 ps after the capturing register's. Hold +5.5 ps in shift, worst slew 318.6 ps against 320 ps. The ECO rounds repair setup only below zero, so the reroute's loss of 18.9 ps stands.
+     - medium
+     - open: the select is to be fixed at its cause, the tree balanced under the path, and a setup margin kept that survives the reroute
+     - open, toward release 1.2
+   * - heavy hold buffering (B4)
+     - About 11,370 hold buffers in 86,975 cells (6,236 from the tree stage, 4,595 and 539 in the first two ECO rounds), behind a ``clk`` insertion of 425 ps and a skew of 82 ps at SS. 54.7 mW at the workload, 13.5 mW of it clock.
+     - medium
+     - open: power and hold buffers measured by group and cause, the tree rebalanced with the ECO's clock steps moved into the tree stage, and hold repaired once on routed wires
+     - open, toward release 1.2
+   * - no memory or run-time margin in the flow (B5)
+     - The detailed router peaked at 47.2 GB on a 47 GiB machine without swap (R11), a first attempt of R9 was ended by the kernel for memory, the ECO stage takes up to four rounds that each route the whole block, and ``make signoff`` takes 4.6 to 6.5 hours.
+     - medium
+     - open: route only the nets that an ECO round changes, bound the router's memory at the pinned thread count, and need fewer rounds
+     - open, toward release 1.2
+
 .. |workload| replace:: bench run workload
 .. |read_stream| replace:: bench run read_stream
 .. |checks| replace:: bench run checks

@@ -6,7 +6,7 @@ Mazaruni-RMA integration notes
 Hand-off views
 --------------
 
-``make views`` writes every view from the final layout, each in an OpenROAD session of its own, into ``build/flow/views``. The Makefile builds them from a clean checkout with the installed tools.
+Release 1.1 hands over the views of run R14's final layout, committed in handoff/ (its README names the target of each file). ``make views`` writes every view from the final layout, each in an OpenROAD session of its own, into ``build/flow/views``, and sign-off compares the committed ones with those of each build. The GDS and the netlist are committed compressed, the GDS with its dates cleared. The SPEF is a built view only (``make build/flow/views/rma.spef``). The figures in these notes are those of the release run R15 at the commit tagged v1.1, which resumed on R14's build folder and rebuilt no stage.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,7 @@ The outline, pin positions and layers of the LEF are the ones to use. The notes 
 Pin order
 ---------
 
-Every signal pin sits on the die edge of its interface. Pins are on M4 on the west and east edges and on M5 on the north and south edges, each bus in ascending bit order. Along the west and east edges the order counts from south to north, and along the north and south edges from west to east. ``make views`` writes every pin of the final layout to ``rma_pins.csv`` among the hand-off views, with its edge, its place in that order, its direction, its layer and its centre in um from the die's south-west corner. The CSV is the reference. The table below groups it by interface as run R2 placed it (die 445.4 x 102.1 um). The pin placement script fixes the order, and the positions follow from the outline and the macro columns, so they hold as long as the floorplan does.
+Every signal pin sits on the die edge of its interface. Pins are on M4 on the west and east edges and on M5 on the north and south edges, each bus in ascending bit order. Along the west and east edges the order counts from south to north, and along the north and south edges from west to east. ``make views`` writes every pin of the final layout to ``rma_pins.csv`` among the hand-off views, with its edge, its place in that order, its direction, its layer and its centre in um from the die's south-west corner. The CSV is the reference. The table below groups the release's CSV (handoff/rma_pins.csv) by interface (die 445.4 x 102.1 um). Run R2 placed every pin where the release has it. The pin placement script fixes the order, and the positions follow from the outline and the macro columns, so they hold as long as the floorplan does.
 
 .. list-table::
    :header-rows: 1
@@ -155,19 +155,42 @@ The block has three clocks, each with its own tree from its pin. They are asynch
      - 889 ps (1.125 GHz)
      - 10 ns, from the scan clock
      - trunk on M6 and M7 from the south-middle pin, eight taps
-     - 456.3 / 355.6 / 298.2 ps
+     - 425.2 / 329.7 / 274.9 ps
    * - ``apb_pclk``
      - 5 ns (200 MHz)
      - 10 ns, from the scan clock
      - local tree at the APB registers, delayed to ``clk``'s insertion
-     - 424.0 / 321.8 / 263.2 ps
+     - 416.1 / 313.8 / 255.2 ps
    * - ``tap_tck``
      - 20 ns (50 MHz), may be stopped
      - 20 ns
      - local tree at the TAP
-     - 104.4 / 79.3 / 65.0 ps
+     - 100.6 / 76.1 / 62.1 ps
 
-The arrivals are run R6's (release 1.0), as sign-off measured them with 5% early and late derates and the mean taken midway between the two. At SS the ``clk`` registers see the edge between 378.7 and 561.7 ps after the pin on the extracted wires, a spread of 183 ps that the release does not close (signoff/pending). The flow delays ``apb_pclk`` to ``clk``'s insertion at the tree, where R6 had the two means 8 ps apart on placement parasitics; on the routed wires ``apb_pclk`` arrives 32 ps ahead of ``clk`` at SS (R2, before the delay: 174 ps). The Liberty models carry the insertion delay in their arcs.
+The means are the release run's, as sign-off measured them with 5% early and late derates and the mean taken midway between the two. ``make clock-arrivals`` reads the earliest and latest arrival at the registers and macro clock pins in the same way on the hand-off netlist and SPEF (scripts/clock_arrivals.tcl):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - pin
+     - SS: earliest to latest, spread
+     - TT
+     - FF
+   * - ``clk`` (18,981 sinks)
+     - 384.7 to 489.6 ps, 104.8 ps
+     - 297.6 to 385.0 ps, 87.4 ps
+     - 247.6 to 324.3 ps, 76.8 ps
+   * - ``apb_pclk`` (563)
+     - 386.8 to 425.5 ps, 38.7 ps
+     - 286.7 to 322.6 ps, 35.9 ps
+     - 231.1 to 264.0 ps, 32.9 ps
+   * - ``tap_tck`` (110)
+     - 95.9 to 168.8 ps, 72.9 ps
+     - 72.0 to 126.0 ps, 54.0 ps
+     - 58.2 to 102.1 ps, 43.9 ps
+
+The latest ``clk`` sink is the clock pin of a descriptor macro (``g_dsc[1]``), and the earliest a check-stage register. The latest ``tap_tck`` sink is a falling-edge register (``mbist_start``), counted from the falling edge. The flow delays ``apb_pclk`` to ``clk``'s insertion at the tree, and on the routed wires ``apb_pclk`` arrives 9 ps ahead of ``clk`` at SS. Release 1.0 (run R6) had a ``clk`` spread of 183 ps at SS (378.7 to 561.7 ps). The Liberty models carry the insertion delay in their arcs.
 
 Every channel on the west, east and north edges is synchronous to ``clk``. The port budgets below count from the block's mean arrival, so a neighbour whose registers on these channels are clocked earlier or later than that gains or loses the difference from its budget. In shift the tester drives ``clk`` and ``apb_pclk`` from one scan clock. The chains cross between the two trees only through lockup latches, and the handshake synchronizers see the difference between the trees as skew, so the chip must deliver both pins from one source with matched delay in shift.
 
@@ -219,40 +242,40 @@ The external delay of a port is the share of its clock period taken outside the 
      - ``clk``
      - 400 ps
      - 4 ns
-     - 889.69, -89.69
+     - 855.95, -55.95
    * - ``mem_*`` (east)
      - ``clk``
      - 355 ps
      - 4 ns
-     - 844.69, -134.69
+     - 810.95, -100.95
    * - ``fill_*``, ``miss_*``, ``rvk_*`` (north)
      - ``clk``
      - 445 ps
      - 4 ns
-     - 934.69, -44.69
+     - 900.95, -10.95
    * - ``apb_*`` (north)
      - ``apb_pclk``
      - 2 ns (40%)
      - 4 ns
-     - 2451.14, 1548.86
+     - 2443.02, 1556.98
    * - ``tap_tms``, ``tap_tdi``, ``tap_tdo`` (south)
      - ``tap_tck``
      - 10 ns (50%)
      - 10 ns
-     - 10112.17, 9882.25
+     - 10108.08, 9886.34
    * - ``scan_*``, ``test_mode``, ``rst_n`` (south)
      - ``clk``
      - 444.5 ps (50%)
      - 4 ns
-     - 934.19, -45.19
+     - 900.45, -11.45
 
 ``tap_tdo`` is launched on the falling edge of ``tap_tck`` and its budget counts from that edge. ``tap_trst_n`` is asynchronous and is bounded to half a ``tap_tck`` period from the pin.
 
-The flow's constraints find the register nearest the mean arrival on the layout and count each budget from its clock pin. The hand-off SDC of each mode (``rma_func.sdc``, ``rma_shift.sdc``, ``rma_capture.sdc`` and ``rma_mbist.sdc``) stands alone instead, with that register's arrival added to each input delay and taken from each output delay as a plain number. A ``-max`` delay carries the late arrival at SS and a ``-min`` delay the early arrival at FF, so the file gives setup at SS and hold at FF exactly as sign-off times them. The last column above is run R6's (release 1.0), where ``clk`` reaches the reference register 489.69 ps late at SS and 277.48 ps early at FF. A ``-min`` delay is therefore 277.48 ps on a ``clk`` input and -277.48 ps on a ``clk`` output. At TT, or for setup at FF and hold at SS, the port paths of the hand-off SDC are off by the change in arrival between corners, and the Liberty model of that corner is the view to use.
+The flow's constraints find the register nearest the mean arrival on the layout and count each budget from its clock pin. The hand-off SDC of each mode (``rma_func.sdc``, ``rma_shift.sdc``, ``rma_capture.sdc`` and ``rma_mbist.sdc``) stands alone instead, with that register's arrival added to each input delay and taken from each output delay as a plain number. A ``-max`` delay carries the late arrival at SS and a ``-min`` delay the early arrival at FF, so the file gives setup at SS and hold at FF exactly as sign-off times them. The last column above is the release's, where ``clk`` reaches the reference register 455.95 ps late at SS and 255.55 ps early at FF, ``apb_pclk`` 443.02 and 239.36 ps, and ``tap_tck`` 108.08 and 57.69 ps (113.66 and 60.38 ps on its falling edge). A ``-min`` delay is therefore 255.55 ps on a ``clk`` input and -255.55 ps on a ``clk`` output. Each file's header lists its arrivals. The shift SDC has its own: ``clk`` 454.81 and 256.46 ps, ``apb_pclk`` 413.24 and 219.06 ps. Release 1.0 (run R6) had 489.69 ps at SS and 277.48 ps at FF for ``clk``. At TT, or for setup at FF and hold at SS, the port paths of the hand-off SDC are off by the change in arrival between corners, and the Liberty model of that corner is the view to use.
 
-``make check-handoff-sdc`` reads each mode's SDC alone in a fresh OpenSTA session on the hand-off netlist and SPEF, and compares the worst slack and the slack at every port, setup at SS and hold at FF, with what the flow's own constraints give on the same layout. It fails on a difference over 0.5 ps or on any message while the SDC is read, an unmatched object above all. One difference is expected and is reported without failing. Where a crossing bounded by ``set_max_delay -ignore_clock_latency`` ends at an output, the flow's budget leaves the clock arrival out and the plain number keeps it. On R2 this affects only the ``apb_pclk`` registers that end a scan chain at ``scan_out``, whose timing against ``clk`` has no meaning outside shift. ``make check-handoff-sdc-case`` raises the west inputs' ``clk`` arrival by 30 ps in a copy of the func SDC (tests/cases/handoff_sdc_late_arrival.tcl), and the check must fail on exactly those 260 ports. On R2 it does, while the worst slack stays at -69.53 ps.
+``make check-handoff-sdc`` reads each mode's SDC alone in a fresh OpenSTA session on the hand-off netlist and SPEF, and compares the worst slack and the slack at every port, setup at SS and hold at FF, with what the flow's own constraints give on the same layout. It fails on a difference over 0.5 ps or on any message while the SDC is read, an unmatched object above all. One difference is expected and is reported without failing. Where a crossing bounded by ``set_max_delay -ignore_clock_latency`` ends at an output, the flow's budget leaves the clock arrival out and the plain number keeps it. In the release this affects only the ``apb_pclk`` registers that end a scan chain at ``scan_out[10]`` and ``scan_out[12]`` to ``[15]``, whose timing against ``clk`` has no meaning outside shift (setup at SS 694 to 779 ps under the hand-off SDC, 238 to 323 ps under the flow's). ``make check-handoff-sdc-case`` raises the west inputs' ``clk`` arrival by 30 ps in a copy of the func SDC (tests/cases/handoff_sdc_late_arrival.tcl), and the check must fail on exactly those 260 ports. In the release run it does, while the worst slack stays at 3.36 ps.
 
-``make signoff`` ran ``check-handoff-sdc`` on R6's layout (release 1.0). Every mode passes, the port slacks agree to 0.00 ps in setup and in hold, and the worst slacks are:
+``make signoff`` ran ``check-handoff-sdc`` in the release run. Every mode passes, the port slacks agree within 0.01 ps in setup and in hold, and the worst slacks are:
 
 .. list-table::
    :header-rows: 1
@@ -266,35 +289,35 @@ The flow's constraints find the register nearest the mean arrival on the layout 
      - flow's SDC
      - hand-off SDC
    * - func
-     - -114.31
-     - -114.31
-     - -114.31
-     - -117.45
-     - -117.45
-     - -117.45
+     - 3.36
+     - 3.36
+     - 3.36
+     - 8.16
+     - 8.16
+     - 8.16
    * - shift
-     - 4744.53
-     - 4744.53
-     - 4744.53
-     - -117.45
-     - -59.72
-     - -59.72
+     - 4777.39
+     - 4777.39
+     - 4777.39
+     - 5.55
+     - -8.96
+     - -8.96
    * - capture
-     - -114.31
-     - -114.31
-     - -114.31
-     - -117.45
-     - -117.45
-     - -117.45
+     - 3.36
+     - 3.36
+     - 3.36
+     - 8.16
+     - 8.16
+     - 8.16
    * - mbist
-     - -114.31
-     - -114.31
-     - -114.31
-     - -117.45
-     - -117.45
-     - -117.45
+     - 3.36
+     - 3.36
+     - 3.36
+     - 8.16
+     - 8.16
+     - 8.16
 
-The flow's figures match sign-off's except in shift hold, where the flow's shift constraints read -59.72 ps against sign-off's -117.45 ps on the table's scan hops; on R2 the three agreed in shift hold (-115.43 ps) and differed by 2.2 ps in shift setup. The difference has not been traced, and sign-off's figure is the one that holds.
+The flow's figures match sign-off's except in shift hold, where the flow's constraints and the hand-off SDC read -8.96 ps at the removal check of ``apb_presetn`` at FF against sign-off's +5.5 ps worst hold (+11.3 ps at that check). The cause is the reference register of the ``apb_pclk`` budgets in shift. With ``scan_en`` at 1, the kit's clock-gate Liberty gives the gate's clock arc the condition ``(ENA) + (!ENA * SE)``, under which the flow's timer leaves the gated ``apb_pclk`` registers out of the mean arrival and picks ``config_hold`` at 219.1 ps at FF. Sign-off times the gated registers and picks a register at 239.4 ps. The hand-off shift SDC carries the flow's number (219.06 ps), so a chip-level timing run with it reports the removal check of ``apb_presetn`` in shift 8.96 ps short at FF, where sign-off, counting from a reference 20 ps later, passes it by 11.3 ps. The two readings differ only in the reference arrival that the budget counts from, and no other port or mode is affected. This stays open in release 1.1: the flow has to time the gated registers as sign-off does before the shift SDC can carry sign-off's reference.
 
 Power
 -----
@@ -306,7 +329,7 @@ The power grid is built for an assumed chip bump lattice, and a chip that differ
 - The site at (25, 25) um is VDD, and the net alternates along each row and each column.
 - The block's M8 and M9 straps of both nets alternate at a 5 um pair pitch over the whole core, and each 16 um pad lands on three straps of its own net on each layer.
 
-The power below is run R6's (release 1.0). Every macro counts at the specification's figure as if accessed every cycle (3.0 mW for a 256x128 or 64x256 macro, 1.2 mW for a 256x32), because the fakeram views carry only a placeholder, so every figure that includes the macros is an estimate.
+The power below is the release run's. Every macro counts at the specification's figure as if accessed every cycle (3.0 mW for a 256x128 or 64x256 macro, 1.2 mW for a 256x32), because the fakeram views carry only a placeholder, so every figure that includes the macros is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -318,25 +341,25 @@ The power below is run R6's (release 1.0). Every macro counts at the specificati
      - total
      - measured by
    * - workload run (8-flit writes)
-     - 25.8 mW (clock 8.1 mW)
+     - 31.5 mW (clock 13.5 mW)
      - 23.2 mW
-     - 49.0 mW
-     - sign-off power on R6
+     - 54.7 mW
+     - sign-off power
    * - sustained write stream
-     - 23.7 mW
+     - 28.4 mW
      - 22.8 mW
-     - 46.5 mW
-     - own IR check on R6's final netlist
+     - 51.2 mW
+     - own IR check on the final netlist
    * - parallel MBIST
-     - 57.6 mW
+     - 50.1 mW
      - 22.8 mW
-     - 80.4 mW
-     - own IR check on R6's final netlist
+     - 72.9 mW
+     - own IR check on the final netlist
 
-The IR limit is 3% of the supply per rail at 1.25 times the larger case, parallel MBIST, which is 100.5 mW on R6. The block takes all of it from its bump pads to its cells:
+The IR limit is 3% of the supply per rail at 1.25 times the larger case, parallel MBIST, which is 91.1 mW. The block takes all of it from its bump pads to its cells:
 
-- On R6's layout the own check reads 2.95% on VDD and 2.77% on VSS in that case, worst at the clock buffers that crowded at the table's centre, and 1.36% and 1.27% in the write stream; sign-off reads 0.95% (VDD) and 0.88% (VSS) in the workload run at 1x.
-- R2, on its own grid with M5 straps at 2.7 um, read 1.57% and 1.52% in the MBIST case (82.7 mW).
+- The own check reads 2.40% on VDD and 2.34% on VSS in that case, worst at hold buffers near x 195 um, and 1.80% and 1.47% in the write stream. Sign-off reads 1.37% (VDD) and 1.11% (VSS) in the workload run at 1x.
+- Release 1.0 (run R6) read 2.95% and 2.77% in the MBIST case (100.5 mW at 1.25 times), worst at the clock buffers that crowded at the table's centre, and 49.0 mW in the workload run.
 
 A chip that puts a grid of its own between the bumps and the block must share the 3% out between the levels, because their drops add. With the present grid that leaves the chip less than 0.1%, so the chip's bumps must land on the block's M9 straps directly, as the lattice above assumes.
 
@@ -384,4 +407,11 @@ These faults on the reset path stay untestable, by scan and by this procedure al
 Sign-off status
 ---------------
 
-Release 1.0 (run R6), whose views and figures these notes give, is not signed off: it was taken through every stage to the GDS, the views and the sign-off, which failed. Later runs passed sign-off with every own check passing: R11, on a database built in stages across runs R6 to R11, and R13 and R14, whose database was built by ``make signoff`` in a clean clone (R14 from an empty build folder at one commit; see the README). No release has been made from them, so their views and figures are not the ones in these notes. Every figure that involves a macro rests on the fakeram abstract views and is an estimate.
+Release 1.1, the commit tagged v1.1, hands over the design that runs R13 and R14 signed off: RTL of commit 3f644aa through the flow of commit 53ad4ad, with no stage input changed since commit faaeb58. R14 built it with ``make signoff`` from a clean checkout and an empty build folder, and its sign-off gave SIGNOFF PASS with every own check passing. The release run R15 ran ``make signoff`` from a clean checkout of the release commit on R14's build folder, and then ``signoff run signoff/rma.toml --release``. Its verdicts are in the run record runs/r15_release.rst and in the README. The views in handoff/ and every figure in these notes are the release run's.
+
+The release leaves these open:
+
+- The hand-off shift SDC reads -8.96 ps at the removal check of ``apb_presetn`` at FF (see Port budgets).
+- Margins are thin: setup +3.4 ps at SS, hold +5.5 ps in shift and +8.2 ps at FF, worst slew 318.6 ps against 320 ps.
+
+Release 1.0 (commit b532a2a, run R6) failed sign-off (35 router markers, 6 LVS shorts, setup -114.3 ps) and is superseded. Every figure that involves a macro rests on the fakeram abstract views and is an estimate.

@@ -53,10 +53,47 @@ $(VIEWS)/rma_pins.csv: $(FINAL).odb $(call stamp,pin_order,flow/pin_order.tcl)
 	mkdir -p $(VIEWS)
 	RMA_LAYOUT=$< RMA_PINS=$@ $(OPENROAD) flow/pin_order.tcl
 
+# COMPRESSED GDS AND NETLIST
+# These two are committed compressed. gzip -n stores no name or time, and the
+# GDS gets its library and structure dates cleared first, so that a rebuild of
+# the same layout gives the same bytes.
+$(VIEWS)/rma.v.gz: $(VIEWS)/rma.v
+	gzip -n -6 -c $< > $@
+
+$(VIEWS)/rma.gds.gz: $(VIEWS)/rma.gds scripts/gds_clear_dates.py
+	mkdir -p $(VIEWS_WORK)
+	python3 scripts/gds_clear_dates.py $< $(VIEWS_WORK)/rma_undated.gds
+	gzip -n -6 -c $(VIEWS_WORK)/rma_undated.gds > $@
+
 HANDOFF_VIEWS := $(VIEWS)/rma.gds $(VIEWS)/rma.lef $(VIEWS)/rma.v $(VIEWS)/rma.spef \
-  $(MODEL_CORNERS:%=$(VIEWS)/rma_%.lib) $(MODES:%=$(VIEWS)/rma_%.sdc) $(VIEWS)/rma_pins.csv
+  $(MODEL_CORNERS:%=$(VIEWS)/rma_%.lib) $(MODES:%=$(VIEWS)/rma_%.sdc) $(VIEWS)/rma_pins.csv \
+  $(VIEWS)/rma.v.gz $(VIEWS)/rma.gds.gz
 
 views: $(HANDOFF_VIEWS)
+
+# COMMITTED VIEWS
+# A release copies its views into handoff/, and sign-off compares that folder
+# with the views of every later build ([[rebuilt]] in signoff/rma.toml). The
+# SPEF stays a built view only.
+HANDOFF_DIR := handoff
+HANDOFF_FILES := rma.gds.gz rma.lef rma.v.gz $(MODEL_CORNERS:%=rma_%.lib) $(MODES:%=rma_%.sdc) rma_pins.csv
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES:%=$(VIEWS)/%)
+	mkdir -p $(HANDOFF_DIR)
+	cp $^ $(HANDOFF_DIR)/
+
+# CLOCK ARRIVALS
+# Earliest, mean and latest arrival of each clock at its registers, at SS, TT
+# and FF, as the integration notes give them
+.PHONY: clock-arrivals
+$(VIEWS_WORK)/clock_arrivals_%.tsv: $(VIEWS)/rma.v $(VIEWS)/rma.spef $(VIEWS)/rma_func.sdc scripts/clock_arrivals.tcl
+	mkdir -p $(VIEWS_WORK)
+	RMA_VIEWS=$(VIEWS) RMA_CORNER=$* $(STA) scripts/clock_arrivals.tcl > $@.part
+	mv $@.part $@
+
+clock-arrivals: $(VIEWS_WORK)/clock_arrivals_SS.tsv $(VIEWS_WORK)/clock_arrivals_TT.tsv $(VIEWS_WORK)/clock_arrivals_FF.tsv
+	cat $^
 
 # HAND-OFF SDC CHECK
 # Each mode's SDC alone in a fresh OpenSTA session on the hand-off netlist

@@ -27,6 +27,32 @@ lib = { slow = "build/flow/macro_lib/fakeram7_64x256.lib", typical = "build/flow
 committed = "signoff/rma_sources.toml"
 built = "build/flow/floorplan/rma_sources.toml"
 
+# Hand-off views of the release, committed by make handoff. The SPEF is not
+# committed (174 MB, and its *DATE line changes with every build)
+[[rebuilt]]
+committed = "handoff/rma.lef"
+built = "build/flow/views/rma.lef"
+
+[[rebuilt]]
+committed = "handoff/rma_*.lib"
+built = "build/flow/views/rma_*.lib"
+
+[[rebuilt]]
+committed = "handoff/rma.v.gz"
+built = "build/flow/views/rma.v.gz"
+
+[[rebuilt]]
+committed = "handoff/rma.gds.gz"
+built = "build/flow/views/rma.gds.gz"
+
+[[rebuilt]]
+committed = "handoff/rma_*.sdc"
+built = "build/flow/views/rma_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/rma_pins.csv"
+built = "build/flow/views/rma_pins.csv"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rma_func.sdc"]

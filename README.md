@@ -9,8 +9,11 @@ full scan, clock gating, an IEEE 1149.1 TAP and memory BIST.
 
 ![routed layout, run R13: cells in blue, macros in grey and M7 signal wiring in violet; the dense M7 at the east end is the outstanding-request table](runs/rma_routed_r13.png)
 
-**Release 1.0** is commit b532a2a (run R6, runs/r6_release.rst). It ended **SIGNOFF FAIL**, and that
-release is not signed off.
+**Release 1.1** is the commit tagged v1.1. It hands over the signed-off design below, with its views in
+handoff/ and the integration notes in doc/integration.rst at the release run's figures. The release run
+R15 ran `make signoff` from a clean checkout of the release commit on R14's build folder, and then
+`signoff run signoff/rma.toml --release` (runs/r15_release.rst). Release 1.0 (commit b532a2a, run R6)
+ended SIGNOFF FAIL and is superseded.
 
 The design is **signed off**. Run **R14**, `make NUM_CORES=13 signoff` in a clean checkout of commit
 faaeb58 with an empty build folder, rebuilt every stage from synthesis to the GDS and the hand-off views,
@@ -107,7 +110,9 @@ copied here.
 | `make mutant-proof-case` | the same proof on a copy of the RTL with tests/cases/op_valid_after_grant.patch applied, which must fail on the proof's assertion |
 | `make synth`, `make floorplan`, `make place` | synthesis, floorplan and placement, each stage saving a database under build/flow |
 | `make cts`, `make global-route`, `make route`, `make eco`, `make finish` | scan stitching and clock tree, global and detailed routing, the ECO stage, fill and GDS |
-| `make views` | the hand-off views in build/flow/views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC by mode and the pin-order CSV |
+| `make views` | the hand-off views in build/flow/views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC by mode and the pin-order CSV, and the compressed GDS and netlist that a release commits |
+| `make handoff` | copies the views that a release commits into handoff/; sign-off compares handoff/ with every build's views |
+| `make clock-arrivals` | earliest, mean and latest arrival of each clock at its registers at SS, TT and FF on the hand-off netlist and SPEF |
 | `make check-handoff` | each hand-off SDC read alone in a fresh OpenSTA session on the hand-off netlist and SPEF, against the flow's slacks, and its failing case |
 | `make signoff` | every stage from a clean checkout, the views, `signoff run signoff/rma.toml` and the project's own checks; fails if any fails |
 | `make own-checks` | the project's own checks below with their failing cases, three at a time (`OWN_JOBS`), each on its share of `NUM_CORES`; `make signoff` runs them after the sign-off command |
@@ -136,8 +141,9 @@ are never committed.
 | formal/ | the SBY harness and configuration of the mutant proof |
 | constraints/ | SDC by mode (func, shift, capture, mbist) |
 | flow/ | ORFS synthesis settings and the project's Tcl stages |
-| scripts/ | the project's own checks |
+| scripts/ | the project's own checks, the clock arrival reading and the GDS date clearing of the hand-off |
 | signoff/ | the sign-off configuration, the locked limits, the bump feed points and the open items |
+| handoff/ | the hand-off views of the current release, generated (see its README) |
 | doc/ | specification, interface, design review and integration notes |
 | runs/ | the run table and its records |
 | tests/cases/ | inputs written to show the project's own checks failing |
