@@ -50,7 +50,42 @@ module rma_ingress_fifo (
   assign head_valid = empty ? in_valid : 1'b1;
   assign head_sop   = empty ? in_sop : entry_sop[read_index];
   assign head_eop   = empty ? in_eop : entry_eop[read_index];
-  assign head_data  = empty ? in_data : entry_data[read_index];
+
+  // Each 32-bit slice of the head data is selected by its own copy of the read index and
+  // of the emptiness. With one register for the whole bus, R13's worst setup path at SS ran
+  // from read_index[1] through five buffer levels to the payload buffer's staging register
+  // (sign-off timing report, +3.4 ps). The copies carry keep, as synthesis would otherwise
+  // merge them into one register.
+  localparam int SLICES = 8;
+  localparam int SLICE_BITS = 256 / SLICES;
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+    logic [2:0] slice_read_index;
+    logic       slice_empty;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slice_read_index <= '0;
+        slice_empty      <= 1'b1;
+      end else begin
+        slice_empty <= empty_next;
+        if (pop_entry) begin
+          slice_read_index <= slice_read_index + 3'd1;
+        end
+      end
+    end
+
+    assign head_data[slice * SLICE_BITS +: SLICE_BITS] =
+      slice_empty ? in_data[slice * SLICE_BITS +: SLICE_BITS]
+                  : entry_data[slice_read_index][slice * SLICE_BITS +: SLICE_BITS];
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (slice_read_index == read_index);
+        assert (slice_empty == empty);
+      end
+    end
+  end
 
   // A flit from the input register is stored unless it leaves through the bypass.
   assign push      = in_valid & ~(empty & pop);

@@ -1,2 +1,0 @@
-set eco_round 4
-source [file join [file dirname [info script]] eco.tcl]
