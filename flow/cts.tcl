@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] eco_clock.tcl]
 
-read_fast_corner
+read_fast_corner 1
 load_stage place/4_scan
 read_sdc $root/constraints/rma_flow.sdc
 
@@ -180,8 +181,8 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # CLOCK GATES BY CLUSTER
-# Each gate's registers are split into clusters of at most 12 registers and
-# 20 um across, first by eighth of the core and then by halving the longer
+# Each gate's registers are split into clusters of at most 24 registers and
+# 25 um across, first by eighth of the core and then by halving the longer
 # side. Each cluster gets its own copy of the gate, an ICGx5, beside its
 # register nearest the cluster's mean, and the copy drives its registers
 # without a tree; all copies share the gate's enable and test enable. A
@@ -193,9 +194,15 @@ foreach iterm [$clock_net getITerms] {
 # buffers, and a clk spread at the slow corner of 99 ps against 120 ps
 # before repair (trial C6). With clusters only for gates of up to 64
 # registers, and one gate an eighth with a tree for the larger ones, the
-# spread was 175 ps: gated registers then sat at two depths.
-set cluster_size 12
-set cluster_span 20.0
+# spread was 175 ps: gated registers then sat at two depths. Every copy's
+# clock input (2.27 fF) toggles in every cycle, and R14's 2,447 copies took
+# 2.0 mW at the workload and most of the 4.0 mW of switching on the clock
+# cells' inputs. On R14's placement, clusters of 24 registers took the
+# copies to 1,880 at 20 um and 1,225 at 30 um, where one copy's registers
+# reached 59.4 ps of clock slew at TT against sign-off's 60 (trials T1 to
+# T3), so clusters stop at 25 um.
+set cluster_size 24
+set cluster_span 25.0
 proc cluster_loads {loads} {
   global cluster_size cluster_span
   set xs {}
@@ -310,7 +317,8 @@ clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable \
   -sink_clustering_max_diameter 25 \
-  -sink_clustering_size 12
+  -sink_clustering_size 12 \
+  -dont_use_dummy_load
 
 # BRANCH BALANCE
 # Registers behind a clock gate wait for the gate and the tree below it.
@@ -464,6 +472,125 @@ set_dont_touch [get_cells [lmap buffer $trunk_buffers {$buffer getName}]]
 set_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
 estimate_parasitics -placement
 
+# CLOCK STEPS
+# The macro clock buffers, the drive steps for the clock-pin slew and the
+# port register steps run here on the estimated wires. Until R14 they ran in
+# the first ECO round on the routed tree, whose hold repair then judged the
+# changed clock nets on their old wires (R8), and which took a second round.
+# The routed tree came out later at the port registers than the estimate:
+# R14's latest port register was 46.8 ps after the mean on the routed wires
+# before the steps, and T1's 31.6 ps on the estimated ones. The targets here
+# keep that much margin below sign-off's 44.45 ps and 60 ps.
+set clock_slew_target 40
+set port_skew_target 25
+repair_clock_tree
+detailed_placement
+estimate_parasitics -placement
+report_clock_pins 60
+
+# SCAN ORDER BY CLOCK LEAF
+# The stitching kept the flops of one clock gate together, but the tree
+# splits a gate's flops over cluster copies and the free flops over leaves.
+# In R14, 2,854 of the functional hold buffers sat on SI pins, where a hop
+# between two leaves sees the skew and the derates below their common
+# branch. Inside each chain's clk and apb_pclk parts, the flops of one
+# leaf net now follow each other, and the leaves follow each other by their
+# mean place in the stitched order. The first and last flop of each part
+# stay, so the ports' buffers and the lockup latch keep their neighbours.
+proc read_chains {file} {
+  set chains {}
+  set stream [open $file]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^chain (\d+) } $line -> chain]} {
+      lappend chains [list $line {}]
+    } elseif {[regexp {^  (flop|lockup) (\S+) (\S+)$} $line -> kind name domain]} {
+      lset chains end 1 [concat [lindex $chains end 1] [list [list $kind $name $domain]]]
+    }
+  }
+  close $stream
+  return $chains
+}
+
+proc leaf_order {flops} {
+  global block
+  if {[llength $flops] < 4} {
+    return $flops
+  }
+  set inner [lrange $flops 1 end-1]
+  set groups {}
+  set places {}
+  set index 0
+  foreach flop $inner {
+    set net [[[$block findInst [lindex $flop 1]] findITerm CLK] getNet]
+    dict lappend groups $net $flop
+    dict lappend places $net $index
+    incr index
+  }
+  set ranked {}
+  dict for {net indices} $places {
+    lappend ranked [list $net [expr {double([tcl::mathop::+ {*}$indices]) / [llength $indices]}]]
+  }
+  set ordered [list [lindex $flops 0]]
+  foreach group [lsort -real -index 1 $ranked] {
+    lappend ordered {*}[dict get $groups [lindex $group 0]]
+  }
+  lappend ordered [lindex $flops end]
+  return $ordered
+}
+
+set chains [read_chains $build/place/scan_chains.txt]
+set report [open $build/cts/scan_chains.txt w]
+set hops_before 0
+set hops_after 0
+foreach chain $chains {
+  lassign $chain header cells
+  set parts {}
+  set part {}
+  foreach cell $cells {
+    if {[lindex $cell 0] eq "lockup"} {
+      lappend parts $part [list $cell]
+      set part {}
+    } else {
+      lappend part $cell
+    }
+  }
+  lappend parts $part
+  set reordered {}
+  foreach part $parts {
+    if {[lindex $part 0 0] eq "lockup"} {
+      lappend reordered {*}$part
+      continue
+    }
+    set ordered [leaf_order $part]
+    foreach list [list $part $ordered] counter {hops_before hops_after} {
+      for {set i 1} {$i < [llength $list]} {incr i} {
+        set previous [[[$block findInst [lindex $list $i-1 1]] findITerm CLK] getNet]
+        set current [[[$block findInst [lindex $list $i 1]] findITerm CLK] getNet]
+        if {$previous ne $current} {
+          incr $counter
+        }
+      }
+    }
+    # Each SI takes the QN net of the flop before it in the new order
+    for {set i 1} {$i < [llength $ordered]} {incr i} {
+      set si [[$block findInst [lindex $ordered $i 1]] findITerm SI]
+      set previous [[[$block findInst [lindex $ordered $i-1 1]] findITerm QN] getNet]
+      if {[$si getNet] ne $previous} {
+        $si disconnect
+        $si connect $previous
+      }
+    }
+    lappend reordered {*}$ordered
+  }
+  puts $report $header
+  foreach cell $reordered {
+    puts $report "  [join $cell { }]"
+  }
+}
+close $report
+puts "scan hops between clock leaves: $hops_before as stitched, $hops_after in leaf order"
+estimate_parasitics -placement
+
 # CROWDING
 # Clock gates and tree buffers in bins of 4 by 4 um by their centres, the
 # five fullest. R6's tree step on R6's placement (trial C5) gave 34, 23, 23,
@@ -490,12 +617,13 @@ report_corners
 write_db $build/cts/1_tree.odb
 
 # REPAIR
-# Slew and load first, on the stitched scan nets among others; then setup,
-# and hold at both corners with a small margin over the SDC's uncertainty.
+# Slew and load first, on the stitched scan nets among others; then setup.
+# Hold is repaired once, in the ECO stage on the extracted wires. R14 took
+# 6,236 hold buffers here on the estimated tree and 5,134 more in its ECO
+# rounds on the routed one.
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 global_connect

@@ -6,9 +6,10 @@
 # also carries a macro clock pin at the end of up to 87 um of wire, and 13
 # port registers were up to 49.7 ps late. The latest, u_response.in_data[224],
 # sat below a branch buffer that drove 14 leaf buffers and saw 142 ps at
-# their inputs at the slow corner. The steps below work on the routed tree
-# and measure at the typical corner. The delay buffers that set a branch's
-# latency, and the trunk, which is dont_touch, keep their size.
+# their inputs at the slow corner. The tree stage runs the steps below on
+# the estimated tree, measuring at the typical corner, and the ECO stage
+# only reports. The delay buffers that set a branch's latency, and the
+# trunk, which is dont_touch, keep their size.
 set clock_slew_target 50
 set port_skew_target 40
 set drive_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
@@ -157,7 +158,7 @@ proc late_leaf_drivers {registers} {
   return [lsort -unique $drivers]
 }
 
-# The clock steps, run once on the routed tree: macro clock pins, drive
+# The clock steps, run once on the built tree: macro clock pins, drive
 # strength and port register skew
 proc repair_clock_tree {} {
   # MACRO CLOCK PINS

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 read_fast_corner
-load_stage eco/4_eco
+load_stage eco/2_eco
 set ::clock_tree_built 1
 read_sdc $root/constraints/rma_flow.sdc
 set block [ord::get_db_block]
