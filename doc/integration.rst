@@ -407,7 +407,7 @@ These faults on the reset path stay untestable, by scan and by this procedure al
 Sign-off status
 ---------------
 
-Release 1.1, the commit tagged v1.1, hands over the design that runs R13 and R14 signed off: RTL of commit 3f644aa through the flow of commit 53ad4ad, with no stage input changed since commit faaeb58. R14 built it with ``make signoff`` from a clean checkout and an empty build folder, and its sign-off gave SIGNOFF PASS with every own check passing. The release run R15 ran ``make signoff`` from a clean checkout of the release commit on R14's build folder, and then ``signoff run signoff/rma.toml --release``. Its verdicts are in the run record runs/r15_release.rst and in the README. The views in handoff/ and every figure in these notes are the release run's.
+Release 1.1, the commit tagged v1.1, hands over the design that runs R13 and R14 signed off: RTL of commit 3f644aa through the flow of commit 53ad4ad, with no stage input changed since commit faaeb58. R14 built it with ``make signoff`` from a clean checkout and an empty build folder, and its sign-off gave SIGNOFF PASS with every own check passing. The release run R15 ran ``make signoff`` from a clean checkout of the release commit (5bfef7c) on R14's build folder, which reran no stage: the sign-off command gave SIGNOFF PASS (30 checks passed, four not applicable), every own check passed and make exited with status 0. ``signoff run signoff/rma.toml --release`` on the same build then gave SIGNOFF PASS with the release bars (31 checks passed, the record compared, three not applicable). The run record is runs/r15_release.rst. The views in handoff/ and every figure in these notes are the release run's.
 
 The release leaves these open:
 

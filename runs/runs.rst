@@ -341,6 +341,18 @@ with placement or global-route parasitics as the stage column says.
      - 4,595 and 539 hold buffers in the first two rounds
      - 24,540 (with the macros, at the finish)
      - 57%
+   * - R15
+     - 3f644aa, flow of commit 53ad4ad, release commit 5bfef7c: ``make signoff`` from a clean checkout on R14's build folder, then ``signoff run --release``
+     - release 1.1: no stage rerun; sign-off SIGNOFF PASS, every own check passed; release bars SIGNOFF PASS (31 checks, the record compared)
+     - +3.4 (sign-off)
+     - 0
+     - +3.4
+     - as R14: +8.2 (FF) in func, capture and mbist, +5.5 in shift
+     - 0
+     - R14's route; sign-off DRC stock classes only, LVS clean
+     - R14's database, 86,975 cells
+     - 24,540 (with the macros, at the finish)
+     - 57%
 
 The outline of P1 to P3 and C1 is 446.2 x 102.1 um (core 441.9 x 97.7 um, 4.52:1), and of C2 and R2, on the
 frozen RTL, 445.4 x 102.1 um (core 441.1 x 97.7 um), each set from the synthesized area at 50% utilization. Shift mode (10 ns) has more than 4.9 ns of slack in every run.
@@ -361,4 +373,5 @@ Records
 - `R8 and R9: clock steps and shift hold in the ECO stage <r8_clock_steps.rst>`_
 - `R10 and R11: third and fourth ECO rounds <r10_eco_rounds.rst>`_
 - `R12 to R14: make signoff from a clean checkout <r12_clean_run.rst>`_
+- `R15: release 1.1 <r15_release.rst>`_
 - `Scan and MBIST simulation on the final netlist <netlist_test_results.rst>`_
