@@ -132,29 +132,33 @@ for {set level 1} {$level <= $trunk_levels} {incr level} {
   set drivers $children
 }
 
-# REGISTER AND GATE BRANCHES
-# Each tap drives two branches, one to the registers of its eighth of the
-# core and one to its clock gates. The gates so get their clock a few levels
-# ahead of the registers, which makes up for the gate and its own tree.
+# REGISTER, GATE AND PORT BRANCHES
+# Each tap drives three branches: one to the free registers of its eighth
+# of the core, one to its clock gates and one to the registers behind its
+# input ports. The gates so get their clock a few levels ahead of the
+# registers, which makes up for the gate and its own tree. The port branch
+# is balanced to arrive early (see BRANCH BALANCE).
 set tap_count [llength $drivers]
 set tap_width [expr {$core_width / $tap_count}]
+set tap_nets {}
 set register_nets {}
 set gate_nets {}
+set port_nets {}
 foreach driver $drivers {
   lassign $driver buffer x
   set index [llength $register_nets]
   set tap_net [add_clock_net clk_tap_$index]
   [$buffer findITerm Y] connect $tap_net
   lappend trunk_nets $tap_net
-  set registers_buffer [add_buffer $trunk_master clk_registers_buffer_$index $x $trunk_y]
-  set gates_buffer [add_buffer $trunk_master clk_gates_buffer_$index $x $trunk_y]
-  lappend trunk_buffers $registers_buffer $gates_buffer
-  [$registers_buffer findITerm A] connect $tap_net
-  [$gates_buffer findITerm A] connect $tap_net
-  lappend register_nets [add_clock_net clk_registers_$index]
-  lappend gate_nets [add_clock_net clk_gates_$index]
-  [$registers_buffer findITerm Y] connect [lindex $register_nets end]
-  [$gates_buffer findITerm Y] connect [lindex $gate_nets end]
+  lappend tap_nets $tap_net
+  foreach kind {registers gates ports} {
+    set branch_buffer [add_buffer $trunk_master clk_${kind}_buffer_$index $x $trunk_y]
+    lappend trunk_buffers $branch_buffer
+    [$branch_buffer findITerm A] connect $tap_net
+    set branch_net [add_clock_net clk_${kind}_$index]
+    [$branch_buffer findITerm Y] connect $branch_net
+    lappend [dict get {registers register_nets gates gate_nets ports port_nets} $kind] $branch_net
+  }
 }
 
 proc region_of {x} {
@@ -162,7 +166,10 @@ proc region_of {x} {
   return [expr {min($tap_count - 1, max(0, int(($x - $core_x) / $tap_width)))}]
 }
 
-# Every sink of clk moves to the branch of its eighth of the core
+# Every sink of clk moves to the branch of its eighth of the core. A
+# register behind an input port, through logic alone, takes the port branch.
+set input_registers [port_registers INPUT]
+puts "registers behind input ports: [dict size $input_registers]"
 set gates {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
@@ -176,13 +183,18 @@ foreach iterm [$clock_net getITerms] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend gates $inst
   } else {
-    $iterm connect [lindex $register_nets [region_of [lindex [center_of [$inst getBBox]] 0]]]
+    set region [region_of [lindex [center_of [$inst getBBox]] 0]]
+    if {[dict exists $input_registers [$inst getName]]} {
+      $iterm connect [lindex $port_nets $region]
+    } else {
+      $iterm connect [lindex $register_nets $region]
+    }
   }
 }
 
 # CLOCK GATES BY CLUSTER
 # Each gate's registers are split into clusters of at most 24 registers and
-# 25 um across, first by eighth of the core and then by halving the longer
+# 20 um across, first by eighth of the core and then by halving the longer
 # side. Each cluster gets its own copy of the gate, an ICGx5, beside its
 # register nearest the cluster's mean, and the copy drives its registers
 # without a tree; all copies share the gate's enable and test enable. A
@@ -200,9 +212,10 @@ foreach iterm [$clock_net getITerms] {
 # cells' inputs. On R14's placement, clusters of 24 registers took the
 # copies to 1,880 at 20 um and 1,225 at 30 um, where one copy's registers
 # reached 59.4 ps of clock slew at TT against sign-off's 60 (trials T1 to
-# T3), so clusters stop at 25 um.
+# T3). At 25 um, 19 register clock pins read over 60 ps on the global
+# routes (trial T6), so clusters stop at 20 um.
 set cluster_size 24
-set cluster_span 25.0
+set cluster_span 20.0
 proc cluster_loads {loads} {
   global cluster_size cluster_span
   set xs {}
@@ -285,10 +298,26 @@ foreach gate $gates {
 }
 puts "clock gates: [llength $gates], and $copies copies for their clusters"
 for {set index 0} {$index < $tap_count} {incr index} {
-  puts [format "region %d: %d register sinks, %d gates" $index \
+  puts [format "region %d: %d register sinks, %d gates, %d port registers" $index \
     [expr {[llength [[lindex $register_nets $index] getITerms]] - 1}] \
-    [expr {[llength [[lindex $gate_nets $index] getITerms]] - 1}]]
+    [expr {[llength [[lindex $gate_nets $index] getITerms]] - 1}] \
+    [expr {[llength [[lindex $port_nets $index] getITerms]] - 1}]]
 }
+
+# A region without input ports loses its port branch
+set kept {}
+foreach net $port_nets {
+  if {[llength [$net getITerms]] > 1} {
+    lappend kept $net
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set trunk_buffers [lsearch -all -inline -not -exact $trunk_buffers $driver]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  lappend kept ""
+}
+set port_nets $kept
 
 # The trunk stays where it is put, and the gates and their copies go onto rows
 global_connect
@@ -307,7 +336,7 @@ foreach buffer $trunk_buffers {
 # registers of one table entry over a box of 22 by 46 um. On R5's placement
 # the tree then had 426 fewer buffers, a spread of 131.9 ps against 140.4 at
 # the slow corner, and a fifth less hold TNS before repair.
-set tree_nets [clock_nets_below [concat $register_nets $gate_nets \
+set tree_nets [clock_nets_below [concat $register_nets $gate_nets $port_nets \
   [list [[$block findBTerm apb_pclk] getNet] [[$block findBTerm tap_tck] getNet]]]]
 set tree_nets [lmap net $tree_nets {expr {[dict exists $cluster_nets $net] ? [continue] : $net}}]
 puts "clock nets given to the tree builder: [llength $tree_nets]"
@@ -324,11 +353,23 @@ clock_tree_synthesis \
 # Registers behind a clock gate wait for the gate and the tree below it.
 # Each region's register branch takes delay buffers, one at a time, until
 # the mean arrival of its registers at the slow corner is within half a
-# buffer of its gated registers'.
+# buffer of its gated registers'. The port branch is balanced to arrive
+# port_lead ahead of the mean of all registers instead, since sign-off
+# measures port skew from that mean. A register behind an input port holds
+# its data for the neighbour's register, whose budget counts from the
+# early arrival of the block's reference register, while the capture is
+# timed late: in R14 the 708 such endpoints took 4,071 hold buffers, with
+# 48.8 ps of clock between the two at FF (median), and their setup budget
+# spares far more than the lead. Sign-off holds a port register to within
+# 44.45 ps of the mean.
+set port_lead 20.0
 set_propagated_clock [all_clocks]
 set branch_of {}
 for {set region 0} {$region < $tap_count} {incr region} {
-  foreach gated {0 1} net [list [lindex $register_nets $region] [lindex $gate_nets $region]] {
+  foreach gated {0 1 2} net [list [lindex $register_nets $region] [lindex $gate_nets $region] [lindex $port_nets $region]] {
+    if {$net eq ""} {
+      continue
+    }
     foreach below [clock_nets_below [list $net]] {
       foreach iterm [$below getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
@@ -380,24 +421,30 @@ set delays 0
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set arrivals [branch_arrivals]
+  set mean [sta::time_sta_ui [dict get [lindex [::clock_arrival::measure clk] 2] slow]]
   set added 0
   for {set region 0} {$region < $tap_count} {incr region} {
     set registers [dict get $arrivals [list $region 0]]
     set gated [dict get $arrivals [list $region 1]]
     puts [format "region %d: registers at %.1f, gated registers at %.1f" $region $registers $gated]
-    if {$gated - $registers < $delay_step / 2} {
-      continue
+    set late {}
+    if {$gated - $registers >= $delay_step / 2} {
+      lappend late registers [lindex $register_nets $region]
     }
-    set net [lindex $register_nets $region]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
+    if {[dict exists $arrivals [list $region 2]]} {
+      set ports [dict get $arrivals [list $region 2]]
+      puts [format "region %d: port registers at %.1f, all registers at %.1f" $region $ports $mean]
+      if {$mean - $port_lead - $ports >= $delay_step / 2} {
+        lappend late ports [lindex $port_nets $region]
       }
     }
-    lassign [center_of [[$driver getInst] getBBox]] x y
-    delay_loads $net clk_registers_delay_${region}_$round $x $y
-    incr delays
-    incr added
+    foreach {kind net} $late {
+      set driver [$net getFirstOutput]
+      lassign [center_of [[$driver getInst] getBBox]] x y
+      delay_loads $net clk_${kind}_delay_${region}_$round $x $y
+      incr delays
+      incr added
+    }
   }
   if {!$added} {
     break
@@ -423,7 +470,12 @@ foreach net [clock_nets_below $register_nets 0] {
     lappend leaves [list $net {*}[center_of [$driver getBBox]]]
   }
 }
+set early_pins {}
 foreach pin $macro_clock_pins {
+  if {[[[$pin getInst] getMaster] getName] eq "fakeram7_64x256"} {
+    lappend early_pins $pin
+    continue
+  }
   lassign [center_of [$pin getBBox]] x y
   set nearest ""
   set best 1e9
@@ -437,6 +489,40 @@ foreach pin $macro_clock_pins {
   }
   $pin connect $nearest
   puts [format "%s clock on %s, %.1f um away" [[$pin getInst] getName] [$nearest getName] $best]
+}
+
+# PAYLOAD MACROS
+# The payload pair takes its clock from its region's tap through a buffer
+# of its own, with delay buffers until it arrives macro_lead ahead of the
+# registers' mean at the slow corner. Hung on register leaves in R14, the
+# pair was clocked 50 ps (median, FF) after the staging registers that
+# write it, and the fakeram's 50 ps hold time then took 1,564 hold buffers
+# on its inputs. On R14's final layout every input of the pair had more
+# than 170 ps of setup slack at SS, and its read outputs 174 ps.
+set macro_lead 60.0
+set index 0
+foreach pin $early_pins {
+  lassign [center_of [$pin getBBox]] x y
+  set buffer [add_buffer BUFx12f_ASAP7_75t_L payload_clock_buffer_$index $x $y]
+  [$buffer findITerm A] connect [lindex $tap_nets [region_of $x]]
+  set net [add_clock_net payload_clock_$index]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  lappend trunk_buffers $buffer
+  lappend trunk_nets $net
+  set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  for {set round 0} {$round < 12} {incr round} {
+    estimate_parasitics -placement
+    set mean [sta::time_sta_ui [dict get [lindex [::clock_arrival::measure clk] 2] slow]]
+    set arrival [get_property [sta::find_pin $name] arrival_max_rise]
+    puts [format "%s: clock at %.1f, registers' mean %.1f" $name $arrival $mean]
+    if {$mean - $macro_lead - $arrival < $delay_step / 2} {
+      break
+    }
+    delay_loads $net payload_clock_delay_${index}_$round $x $y
+    set net [$pin getNet]
+  }
+  incr index
 }
 
 # APB CLOCK BALANCE

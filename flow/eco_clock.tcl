@@ -100,12 +100,13 @@ proc is_register {inst} {
 # Registers reached from an input port, or reaching an output port, through
 # logic alone. Clock, test, scan and reset ports are left out, as their
 # budgets are not judged against the register clock.
-proc port_registers {} {
+proc port_registers {{directions {INPUT OUTPUT}}} {
   set block [ord::get_db_block]
   set found {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [regexp {^(clk|apb_|tap_|scan_|test_mode|rst_n)} [$bterm getName]]} continue
+    if {[$bterm getIoType] ni $directions} continue
     set forward [expr {[$bterm getIoType] eq "INPUT"}]
     set queue [list $net]
     set seen {}
@@ -141,21 +142,43 @@ proc late_leaf_drivers {registers} {
   set drivers {}
   set late 0
   set worst 0
+  set earliest 0
   dict for {pin corners} $pins {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {![dict exists $registers [$inst getName]]} continue
-    set offset [tcl::mathfunc::max {*}[lmap {scene time} $corners {
+    set offsets [lmap {scene time} $corners {
       sta::time_sta_ui [expr {$time - [dict get $means $scene]}]
-    }]]
+    }]
+    set offset [tcl::mathfunc::max {*}$offsets]
     set worst [expr {max($worst, $offset)}]
+    set earliest [expr {min($earliest, [tcl::mathfunc::min {*}$offsets])}]
     if {$offset > $::port_skew_target} {
       incr late
       lappend drivers [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
     }
   }
-  puts [format "port registers: %d, latest %.1f ps after the mean, %d over %s ps" \
-    [dict size $registers] $worst $late $::port_skew_target]
+  set ::port_registers_late $late
+  puts [format "port registers: %d, latest %.1f ps after the mean, %d over %s ps; earliest %.1f ps before it" \
+    [dict size $registers] $worst $late $::port_skew_target [expr {-$earliest}]]
   return [lsort -unique $drivers]
+}
+
+# Port registers earlier than the target before the mean, by the leaf net
+# that clocks them
+proc early_port_registers {registers} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set early {}
+  dict for {pin corners} $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![dict exists $registers [$inst getName]]} continue
+    set offset [tcl::mathfunc::min {*}[lmap {scene time} $corners {
+      sta::time_sta_ui [expr {$time - [dict get $means $scene]}]
+    }]]
+    if {$offset < -$::port_skew_target} {
+      dict lappend early [[$inst findITerm CLK] getNet] $pin
+    }
+  }
+  return $early
 }
 
 # The clock steps, run once on the built tree: macro clock pins, drive
@@ -227,6 +250,37 @@ proc repair_clock_tree {} {
       break
     }
   }
+
+  # The early ones of a leaf net take their clock through a delay buffer of
+  # their own beside them. Sign-off holds a port register to within 44.45
+  # ps of the mean on both sides, and a clock gate copy behind the port
+  # branch or a short leaf can come out early.
+  foreach round {1 2} {
+    set delayed 0
+    dict for {net clock_pins} [early_port_registers $::port_registers] {
+      set x 0.0
+      set y 0.0
+      foreach pin $clock_pins {
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
+        set x [expr {$x + $pin_x / 1000.0 / [llength $clock_pins]}]
+        set y [expr {$y + $pin_y / 1000.0 / [llength $clock_pins]}]
+      }
+      insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0] \
+        -net [sta::find_net [$net getName]] -load_pins $clock_pins -location [list $x $y] \
+        -buffer_name port_clock_delay -net_name port_clock_delay
+      incr delayed [llength $clock_pins]
+    }
+    puts "early port registers, round $round: $delayed behind a delay buffer"
+    if {!$delayed} {
+      break
+    }
+  }
+}
+
+# Whether a register clock pin was over 60 ps at the typical corner, or a
+# port register over the port target from the mean, when last reported
+proc clock_over_limits {} {
+  return [expr {$::clock_pins_over > 0 || $::port_registers_late > 0}]
 }
 
 # Register clock pins over the sign-off limit at the typical corner, and the
@@ -248,6 +302,7 @@ proc report_clock_pins {limit} {
     }
   }
   puts [format "register clock pins over %s ps at the typical corner: %d (worst over the limit %.1f ps)" $limit $over $worst]
+  set ::clock_pins_over $over
   if {![info exists ::port_registers]} {
     set ::port_registers [port_registers]
   }
