@@ -189,6 +189,10 @@ set misses [expr {[worst_slack -max -scene slow] < $setup_goal || [worst_slack -
 foreach kind {max_slew max_capacitance} {
   incr misses [sta::${kind}_violation_count]
 }
+report_clock_pins 60
+if {$eco_round == 1} {
+  incr misses [clock_over_limits]
+}
 
 # A routed design with nothing to repair passes through unchanged, and so
 # does one whose repairs make leaves off (RMA_ECO_REPAIR=0)
@@ -200,7 +204,16 @@ if {!$misses || !$repair} {
   exit
 }
 
-report_clock_pins 60
+# The clock steps run in the tree and global-route stages. Where the routed
+# tree still breaks sign-off's limits, the first round takes them once more
+# with the limits as targets, and the second round repairs the hold that
+# the changed clock nets then show on their new wires.
+if {$eco_round == 1 && [clock_over_limits]} {
+  set clock_slew_target 55
+  set port_skew_target 40
+  repair_clock_tree
+  report_clock_pins 60
+}
 
 # Slew and load at the routed parasitics, with scan_en and test_mode free,
 # then setup, hold at both corners, and setup again after the hold buffers.
