@@ -44,7 +44,7 @@ set antennas [check_antennas -report_file $build/final/antennas.rpt]
 if {![string is integer -strict $antennas]} {
   error "the antenna check gave no count"
 }
-puts "antenna violations: $antennas, router markers: [drc_count $build/eco/drc_4.rpt]"
+puts "antenna violations: $antennas, router markers: [drc_count $build/eco/drc_2.rpt]"
 
 # FINAL DATABASE AND DEF
 # Written ahead of extraction, which drops the router's patches. Written
