@@ -361,8 +361,10 @@ clock_tree_synthesis \
 # timed late: in R14 the 708 such endpoints took 4,071 hold buffers, with
 # 48.8 ps of clock between the two at FF (median), and their setup budget
 # spares far more than the lead. Sign-off holds a port register to within
-# 44.45 ps of the mean.
-set port_lead 20.0
+# 44.45 ps of the mean, and the global routes spread the port registers far
+# more than the tree's estimate: at a lead of 20 ps they reached 60.8 ps
+# before the mean there (trial T7), so the lead is 10 ps.
+set port_lead 10.0
 set_propagated_clock [all_clocks]
 set branch_of {}
 for {set region 0} {$region < $tap_count} {incr region} {

@@ -88,6 +88,25 @@ proc upsize {inst} {
   return 1
 }
 
+proc downsize {inst} {
+  set master [[$inst getMaster] getName]
+  # A clock gate copy steps down through the plain ICG sizes, whose clock
+  # inputs all load 2.27 fF
+  if {[regexp {^ICGx([3-5])(_.*)$} $master -> size suffix]} {
+    replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */ICGx[expr {$size - 1}]$suffix] 0]
+    return 1
+  }
+  if {![regexp {^(BUFx[0-9]+f?)(_.*)$} $master -> size suffix]} {
+    return 0
+  }
+  set index [lsearch -exact $::drive_ladder $size]
+  if {$index <= 0} {
+    return 0
+  }
+  replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */[lindex $::drive_ladder $index-1]$suffix] 0]
+  return 1
+}
+
 proc is_register {inst} {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -251,27 +270,23 @@ proc repair_clock_tree {} {
     }
   }
 
-  # The early ones of a leaf net take their clock through a delay buffer of
-  # their own beside them. Sign-off holds a port register to within 44.45
-  # ps of the mean on both sides, and a clock gate copy behind the port
-  # branch or a short leaf can come out early.
-  foreach round {1 2} {
-    set delayed 0
+  # The leaf drivers of the early ones, buffers or clock gate copies, step
+  # down in drive. Sign-off holds a port register to within 44.45 ps of the
+  # mean on both sides, and a short leaf of the port branch or a lightly
+  # loaded gate copy can come out early.
+  foreach round {1 2 3 4} {
+    set changed 0
+    set drivers {}
     dict for {net clock_pins} [early_port_registers $::port_registers] {
-      set x 0.0
-      set y 0.0
-      foreach pin $clock_pins {
-        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
-        set x [expr {$x + $pin_x / 1000.0 / [llength $clock_pins]}]
-        set y [expr {$y + $pin_y / 1000.0 / [llength $clock_pins]}]
-      }
-      insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0] \
-        -net [sta::find_net [$net getName]] -load_pins $clock_pins -location [list $x $y] \
-        -buffer_name port_clock_delay -net_name port_clock_delay
-      incr delayed [llength $clock_pins]
+      lappend drivers [[$net getFirstOutput] getInst]
     }
-    puts "early port registers, round $round: $delayed behind a delay buffer"
-    if {!$delayed} {
+    foreach inst [lsort -unique $drivers] {
+      if {[regexp {^(BUF|ICG)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch] && [downsize $inst]} {
+        incr changed
+      }
+    }
+    puts "early port register leaf drivers, round $round: $changed downsized"
+    if {!$changed} {
       break
     }
   }

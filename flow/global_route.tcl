@@ -1,8 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
-source [file join [file dirname [info script]] eco_clock.tcl]
 
-read_fast_corner 1
+read_fast_corner
 load_stage cts/2_repair
 set ::clock_tree_built 1
 read_sdc $root/constraints/rma_flow.sdc
@@ -44,19 +43,6 @@ estimate_parasitics -global_routing
 puts "global route"
 report_clock_arrivals {clk apb_pclk}
 report_corners
-
-# CLOCK STEPS ON THE GLOBAL ROUTES
-# The tree stage's steps work on estimated clock wires, which R16's routed
-# tree outran: its latest port register came 57.6 ps after the mean against
-# 21.7 ps at the tree, and one clock pin reached 81.9 ps at TT. The steps
-# run again here on the clock's global routes, with the same margins, so
-# that the detailed route and every repair after it see the tree that ships.
-set clock_slew_target 40
-set port_skew_target 25
-report_clock_pins 60
-repair_clock_tree
-estimate_parasitics -global_routing
-report_clock_pins 60
 
 # REPAIR ON GLOBAL ROUTES
 # Slew and load with scan_en free: held at 0 by the functional case
