@@ -75,6 +75,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and stitched into chains after it"
 
+# RELEASE 1.2 TARGETS
+# Logic and clock power about 10% below release 1.1's 31.5 mW at the
+# workload, and a setup margin at SS that the ECO reroute leaves standing
+[[goal]]
+figure = "power_mw"
+max = 51.5
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
 # STRUCTURE
 
 [[allow]]

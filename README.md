@@ -144,7 +144,10 @@ are never committed.
 
 ## Open items
 
-signoff/pending is empty: release 1.1 meets every limit. Toward release 1.2 (runs/r16_recovery.rst):
+Release 1.1 met every limit with signoff/pending empty. main adds two goals of release 1.2 to
+signoff/rma.toml, power at the workload at most 51.5 mW and setup at SS at least +15 ps, and both stand
+in signoff/pending with release 1.1's figures until a run meets them. Toward release 1.2
+(runs/r16_recovery.rst):
 
 - Margins at release 1.1 are thin: setup +3.4 ps at SS, hold +5.5 ps in shift and +8.2 ps at FF in the
   functional modes, and the worst slew 318.6 ps against 320 ps. The ECO stage of release 1.1 repairs
