@@ -361,13 +361,13 @@ Against R14
      - 6,355 (ECO rounds only)
    * - power at the workload at most 51.5 mW
      - 54.7 mW
-     - POWER_R16
+     - about 51.2 mW, an estimate: 27.2 mW of logic and clock on the second round's database with placement parasitics and R14's activity, where R14's last ECO database reads 30.7 mW the same way (31.5 mW at sign-off)
    * - setup at SS at least +15 ps
      - +3.4 ps
      - -28.0 ps on the second round's extracted wires
    * - standard-cell area at most 14,236.2 um2
      - 14,236.2 um2
-     - AREA_R16
+     - about 13,830 um2: the finish stage's 24,136 um2 with the macros and taps, where R14's 24,540 um2 held 14,236.2 um2 of standard cells
    * - route and ECO peak memory at most 40 GB, at most two ECO rounds
      - 41.4 GB and 45.1 GB, four rounds
      - 40.3 GB and 45.8 GB, two rounds
