@@ -347,6 +347,9 @@ GB at a tenth (stopped there), so the allocator's arenas are not the cause. The 
 repairs' timing data still loaded: R14's first round peaked at 45.1 GB, and R16's first round's router
 at 43.8 GB. Routing only the changed nets and bounding the memory stay open.
 
+R16's routed layout (cells in blue, macros in grey, M7 signal wiring in violet) is
+runs/rma_routed_r16.png.
+
 Against R14
 -----------
 
