@@ -347,6 +347,17 @@ GB at a tenth (stopped there), so the allocator's arenas are not the cause. The 
 repairs' timing data still loaded: R14's first round peaked at 45.1 GB, and R16's first round's router
 at 43.8 GB. Routing only the changed nets and bounding the memory stay open.
 
+R16's sign-off run read setup at SS at -28.0 ps on one endpoint in func, capture and mbist, from the
+ingress FIFO's read index to ``hdr_valid``: the read index still selects the head's sop bit for the
+header decode, and the path then crosses about 100 um in two long-wire buffers (place30937 and
+place30936, 156 ps together). The slice copies took the payload buffer's select off this register, but
+not the header decode (review A1's path family).
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.027994 ns (at least 0), u_flit_path.u_ingress.u_fifo.read_index[1]$_SDFFE_PN0P_/QN
+     to u_flit_path.u_ingress.hdr_valid$_SDFF_PN0_/D; 1 of 42215 endpoints miss, by 0.02799 ns in all
+
 R16's routed layout (cells in blue, macros in grey, M7 signal wiring in violet) is
 runs/rma_routed_r16.png.
 
@@ -364,7 +375,7 @@ Against R14
      - 6,355 (ECO rounds only)
    * - power at the workload at most 51.5 mW
      - 54.7 mW
-     - about 51.2 mW, an estimate: 27.2 mW of logic and clock on the second round's database with placement parasitics and R14's activity, where R14's last ECO database reads 30.7 mW the same way (31.5 mW at sign-off)
+     - 51.57 mW at sign-off (28.77 mW in its instance table, with the specification's 22.80 mW of macros added): logic and clock 28.38 mW against R14's 31.55 mW (10.0% lower), just over the 51.5 mW goal; an estimate read on the second round's database with R14's activity had given about 51.2 mW
    * - setup at SS at least +15 ps
      - +3.4 ps
      - -28.0 ps on the second round's extracted wires

@@ -353,6 +353,18 @@ with placement or global-route parasitics as the stage column says.
      - R14's database, 86,975 cells
      - 24,540 (with the macros, at the finish)
      - 57%
+   * - R16
+     - a67765d, flow of commit 42819bb (finish stage fixed by fa76ca6): ``make signoff`` from a clean checkout and an empty build folder
+     - GDS, views and sign-off: SIGNOFF FAIL on setup at SS (-28.0 ps, one endpoint), the routed clock limits and the rebuilt views; stopped before its own checks
+     - -28.0 (second ECO round's extracted wires)
+     - -0.03
+     - -28.0
+     - +3.0 (FF, second round's wires)
+     - 0
+     - 1 marker after the route stage's five passes; 0 after each ECO round
+     - 6,355 hold buffers, all from the ECO stage
+     - 24,136 (with the macros, at the finish)
+     - 56%
 
 The outline of P1 to P3 and C1 is 446.2 x 102.1 um (core 441.9 x 97.7 um, 4.52:1), and of C2 and R2, on the
 frozen RTL, 445.4 x 102.1 um (core 441.1 x 97.7 um), each set from the synthesized area at 50% utilization. Shift mode (10 ns) has more than 4.9 ns of slack in every run.
@@ -374,4 +386,5 @@ Records
 - `R10 and R11: third and fourth ECO rounds <r10_eco_rounds.rst>`_
 - `R12 to R14: make signoff from a clean checkout <r12_clean_run.rst>`_
 - `R15: release 1.1 <r15_release.rst>`_
+- `Readings on R14, trials T1 to T11 and R16 <r16_recovery.rst>`_
 - `Scan and MBIST simulation on the final netlist <netlist_test_results.rst>`_
