@@ -358,6 +358,23 @@ not the header decode (review A1's path family).
    fail setup/func/SS: -0.027994 ns (at least 0), u_flit_path.u_ingress.u_fifo.read_index[1]$_SDFFE_PN0P_/QN
      to u_flit_path.u_ingress.hdr_valid$_SDFF_PN0_/D; 1 of 42215 endpoints miss, by 0.02799 ns in all
 
+The sign-off command's other misses on R16, as the ECO stage had read them (the faults and record
+checks and the own checks had not ended when this record was written):
+
+.. code-block:: text
+
+   FAIL  rebuilt      3 of 12 items passed, 2 s
+   FAIL  slack        93 of 96 items passed, 846 s
+   FAIL  clocks       31 of 44 items passed, 2471 s
+     fail port_skew/func/SS/clk: 0.058113 ns (at most 0.04445), u_table_path.u_response.in_data[207]$_DFF_P_/CLK
+       at 0.4708, mean 0.4126; 39 of 1374 port registers over
+     fail slew/func/TT: 81.397 ps (at most 60), u_table_path.u_response.packet_drop$_SDFFE_PN0P_/CLK; 6 of 19680 pins over
+
+Every other group that had ended passed: lvs, drc, routing, ir, power, electrical, corners, sdc,
+constrained, exceptions, bench, coverage, mutants, equiv, gatesim, crossings, placement, rtl, grid,
+macros, parasitics and the locked goals. The rebuilt check compares R16's views with release 1.1's, which
+R16's layout is not.
+
 R16's routed layout (cells in blue, macros in grey, M7 signal wiring in violet) is
 runs/rma_routed_r16.png.
 
@@ -378,7 +395,7 @@ Against R14
      - 51.57 mW at sign-off (28.77 mW in its instance table, with the specification's 22.80 mW of macros added): logic and clock 28.38 mW against R14's 31.55 mW (10.0% lower), just over the 51.5 mW goal; an estimate read on the second round's database with R14's activity had given about 51.2 mW
    * - setup at SS at least +15 ps
      - +3.4 ps
-     - -28.0 ps on the second round's extracted wires
+     - -28.0 ps at sign-off (one endpoint, read index to ``hdr_valid``)
    * - standard-cell area at most 14,236.2 um2
      - 14,236.2 um2
      - about 13,830 um2: the finish stage's 24,136 um2 with the macros and taps, where R14's 24,540 um2 held 14,236.2 um2 of standard cells
@@ -387,7 +404,7 @@ Against R14
      - 40.3 GB and 45.8 GB, two rounds
    * - sign-off clocks: clock-pin slew at most 60 ps at TT, port skew at most 44.45 ps
      - 44.4 ps and 39.6 ps
-     - 81.4 ps (six pins over) and 58.1 ps on the second round's wires
+     - 81.4 ps (six pins over) and 58.1 ps at SS (39 port registers over, the response path's input registers)
 
 Open after R16
 --------------

@@ -355,7 +355,7 @@ with placement or global-route parasitics as the stage column says.
      - 57%
    * - R16
      - a67765d, flow of commit 42819bb (finish stage fixed by fa76ca6): ``make signoff`` from a clean checkout and an empty build folder
-     - GDS, views and sign-off: SIGNOFF FAIL on setup at SS (-28.0 ps, one endpoint), the routed clock limits and the rebuilt views; stopped before its own checks
+     - GDS, views and sign-off: fails setup at SS (-28.0 ps, one endpoint), clocks (port skew 58.1 ps, clock-pin slew 81.4 ps) and the rebuilt views; every other group that ended passed; own checks not run
      - -28.0 (second ECO round's extracted wires)
      - -0.03
      - -28.0

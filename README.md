@@ -14,7 +14,7 @@ ran `make NUM_CORES=13 signoff` in a clean checkout of the release commit on R14
 reran no stage: the sign-off command gave **SIGNOFF PASS** (30 checks passed, four not applicable), every
 own check passed and make exited with status 0. `signoff run signoff/rma.toml -j 13 --release` on the same
 build then gave **SIGNOFF PASS** with the release bars (31 checks passed, the record compared, three not
-applicable). Nothing stands in signoff/pending (runs/r15_release.rst). The hand-off views are in
+applicable), with signoff/pending empty at the release (runs/r15_release.rst). The hand-off views are in
 handoff/, and sign-off compares them with every build's. The integration notes (doc/integration.rst) give
 the release run's figures. Release 1.0 (commit b532a2a, run R6) failed sign-off and is superseded.
 
