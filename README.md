@@ -46,8 +46,9 @@ R14 built at commit faaeb58; R13 and R14 gave each of them too. R11 is in runs/r
 R8 in runs/r8_clock_steps.rst, R7 in runs/r7_clock_gates.rst, R6 is the release 1.0 run
 (runs/r6_release.rst), and R2 the frozen RTL of commit 47a6d97 through the flow of commit 578467f.
 `.ci/run` passed from a clean clone with an empty HOME at the release commit 5bfef7c (12.2 min on 4
-threads, beside R16's global and detailed route) and at commit 4530b27 on main (11.4 min on 4 threads,
-beside R16's sign-off); the earlier passes are in the run records.
+threads, beside R16's global and detailed route) and at commit c4696f0 on main (11.4 min on 4 threads,
+beside R16's sign-off; the later commits change only this README and the run records); the earlier
+passes are in the run records.
 
 | target | specification | measured | run |
 |---|---|---|---|
