@@ -223,109 +223,116 @@ foreach kind {max_slew max_capacitance} {
   incr misses [sta::${kind}_violation_count]
 }
 
-# A routed design with nothing to repair passes through unchanged, and so
-# does one whose repairs make leaves off (RMA_ECO_REPAIR=0)
-if {!$misses || !$repair} {
-  puts "no repair ($misses misses, repair [expr {$repair ? {on} : {off}}]): the routed database is kept"
+# A later round with nothing to repair and no marker passes the database
+# through unchanged, and so does every round whose repairs make leaves off
+# (RMA_ECO_REPAIR=0)
+set markers [drc_count $previous_drc]
+if {(!$misses && !$markers && $eco_round > 1) || !$repair} {
+  puts "no repair ($misses misses, $markers markers, repair [expr {$repair ? {on} : {off}}]): the routed database is kept"
   file copy -force $previous_drc $build/eco/drc$suffix.rpt
   write_db $build/eco/${eco_round}_eco.odb
   extract_corners $build/eco/rma$suffix.spef
   exit
 }
 
-if {$eco_round == 1} {
-  repair_clock_tree
-}
-report_clock_pins 60
-
-# Slew and load at the routed parasitics, with scan_en and test_mode free,
-# then setup, hold at both corners, and setup again after the hold buffers.
-# Behind a port held by case analysis a net is constant and the repair
-# skips it, though sign-off checks its slew in every mode: in R7 the reset
-# bypass's NAND2x1 of test_mode (_063105_) drove 17 loads over 245 um of
-# wire and left 784 ps at them. The repair also judges each net on its own
-# wire estimate rather than the extracted wire, so it keeps a margin: on
-# R7's ECO database, with test_mode free and margins of 30% for slew and
-# 20% for load, 308 buffers left 8 of the 46 slew misses by the mixed count
-# of extracted and estimated wires (trial, not yet a run of the stage).
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 30 -cap_margin 20
-buffer_far_loads
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-# The margins cover the reroute of the touched nets: in R7, with 5 ps, hold
-# came out at +0.3 ps at the fast corner on the extracted wires (1,477 hold
-# buffers; with 10 ps, 3,991 buffers and +2.9 ps). A resized cell's nets
-# lose their extracted wires to the placement estimate until they are
-# routed again, and in R10's third round, repaired to +10.1 ps, setup came
-# out at -8.9 ps at op_refused, so setup keeps 20 ps. Pin swaps are left
-# out, since a swap reroutes both nets: in R7 the swaps on the worst path
-# sent one of its nets from M5 and M6 down to M2 and M3. Buffering and
-# buffer removal are left out too: both build a buffer tree on a net's
-# global route, which the routed database does not hold whole (RSZ-0075,
-# makeBufferedNet failed, 117 times in R8's first round and 48 in R9's
-# second, with no buffer placed). In R11's fourth round a net that no round
-# had changed stopped the stage (RSZ-0074, route to 1 of 2 loads of
-# net30187), first with buffering off and buffer removal on.
-set setup_margin 20
-straighten_failing_paths 40
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_buffer_removal
-repair_timing -hold -hold_margin 10
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_buffer_removal
-
-# SHIFT HOLD
-# In shift the tester drives clk and apb_pclk from one scan clock, so the
-# crossings between them, false for hold in the other modes, have a hold
-# check. In R7 they missed it by up to 64.6 ps at the fast corner (336
-# endpoints at the slow one). The constraints are switched in place, since a
-# second read_sdc adds to those in force. scan_en and test_mode stay free: a
-# clock gate whose test enable is held at 1 passes no rising edge in
-# OpenSTA, which would leave the gated registers of every crossing untimed.
-# Switched so, R7's final database gave the sign-off's shift figures (-45.0
-# ps at SS, 335 endpoints; -66.1 ps at FF, 326 endpoints, after the clock
-# steps above). The smaller margin keeps the buffer count down: on that
-# database, 1,158 buffers at 10 ps.
-foreach {from to} {clk apb_pclk apb_pclk clk} {
-  unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
-}
-create_clock -name clk -period 10000 [get_ports clk]
-create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports {scan_en test_mode}]
-puts "shift, before its hold repair"
-report_corners
-repair_timing -hold -hold_margin 5
-
-create_clock -name clk -period 889 [get_ports clk]
-create_clock -name apb_pclk -period 5000 [get_ports apb_pclk]
-set_propagated_clock [all_clocks]
-foreach {from to} {clk apb_pclk apb_pclk clk} {
-  set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
-}
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-puts "functional, after the shift hold repair"
-report_corners
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_buffer_removal
-
-# Only new and resized cells move when the placement is legalized; a cell
-# that changed only its threshold voltage keeps its place (see below)
-proc footprint {master} {
-  regsub {_ASAP7_75t_(L|SL|R)$} $master {} name
-  return $name
-}
-foreach inst [$block getInsts] {
-  if {[dict exists $cells $inst] && [lindex [dict get $cells $inst] 0] eq [$inst getLocation] &&
-      [footprint [lindex [dict get $cells $inst] 1]] eq [footprint [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
+# A later round whose timing has no miss but whose route left markers only
+# routes again (see MARKERS below): in R17, rounds 3 and 4 passed on the
+# second round's 283 markers unchanged.
+if {$misses || $eco_round == 1} {
+  if {$eco_round == 1} {
+    repair_clock_tree
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[dict exists $cells $inst]} {
-    $inst setPlacementStatus [lindex [dict get $cells $inst] 2]
+  report_clock_pins 60
+
+  # Slew and load at the routed parasitics, with scan_en and test_mode free,
+  # then setup, hold at both corners, and setup again after the hold buffers.
+  # Behind a port held by case analysis a net is constant and the repair
+  # skips it, though sign-off checks its slew in every mode: in R7 the reset
+  # bypass's NAND2x1 of test_mode (_063105_) drove 17 loads over 245 um of
+  # wire and left 784 ps at them. The repair also judges each net on its own
+  # wire estimate rather than the extracted wire, so it keeps a margin: on
+  # R7's ECO database, with test_mode free and margins of 30% for slew and
+  # 20% for load, 308 buffers left 8 of the 46 slew misses by the mixed count
+  # of extracted and estimated wires (trial, not yet a run of the stage).
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 30 -cap_margin 20
+  buffer_far_loads
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  # The margins cover the reroute of the touched nets: in R7, with 5 ps, hold
+  # came out at +0.3 ps at the fast corner on the extracted wires (1,477 hold
+  # buffers; with 10 ps, 3,991 buffers and +2.9 ps). A resized cell's nets
+  # lose their extracted wires to the placement estimate until they are
+  # routed again, and in R10's third round, repaired to +10.1 ps, setup came
+  # out at -8.9 ps at op_refused, so setup keeps 20 ps. Pin swaps are left
+  # out, since a swap reroutes both nets: in R7 the swaps on the worst path
+  # sent one of its nets from M5 and M6 down to M2 and M3. Buffering and
+  # buffer removal are left out too: both build a buffer tree on a net's
+  # global route, which the routed database does not hold whole (RSZ-0075,
+  # makeBufferedNet failed, 117 times in R8's first round and 48 in R9's
+  # second, with no buffer placed). In R11's fourth round a net that no round
+  # had changed stopped the stage (RSZ-0074, route to 1 of 2 loads of
+  # net30187), first with buffering off and buffer removal on.
+  set setup_margin 20
+  straighten_failing_paths 40
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_buffer_removal
+  repair_timing -hold -hold_margin 10
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_buffer_removal
+
+  # SHIFT HOLD
+  # In shift the tester drives clk and apb_pclk from one scan clock, so the
+  # crossings between them, false for hold in the other modes, have a hold
+  # check. In R7 they missed it by up to 64.6 ps at the fast corner (336
+  # endpoints at the slow one). The constraints are switched in place, since a
+  # second read_sdc adds to those in force. scan_en and test_mode stay free: a
+  # clock gate whose test enable is held at 1 passes no rising edge in
+  # OpenSTA, which would leave the gated registers of every crossing untimed.
+  # Switched so, R7's final database gave the sign-off's shift figures (-45.0
+  # ps at SS, 335 endpoints; -66.1 ps at FF, 326 endpoints, after the clock
+  # steps above). The smaller margin keeps the buffer count down: on that
+  # database, 1,158 buffers at 10 ps.
+  foreach {from to} {clk apb_pclk apb_pclk clk} {
+    unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
   }
+  create_clock -name clk -period 10000 [get_ports clk]
+  create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  puts "shift, before its hold repair"
+  report_corners
+  repair_timing -hold -hold_margin 5
+
+  create_clock -name clk -period 889 [get_ports clk]
+  create_clock -name apb_pclk -period 5000 [get_ports apb_pclk]
+  set_propagated_clock [all_clocks]
+  foreach {from to} {clk apb_pclk apb_pclk clk} {
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  puts "functional, after the shift hold repair"
+  report_corners
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_buffer_removal
+
+  # Only new and resized cells move when the placement is legalized; a cell
+  # that changed only its threshold voltage keeps its place (see below)
+  proc footprint {master} {
+    regsub {_ASAP7_75t_(L|SL|R)$} $master {} name
+    return $name
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells $inst] && [lindex [dict get $cells $inst] 0] eq [$inst getLocation] &&
+        [footprint [lindex [dict get $cells $inst] 1]] eq [footprint [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells $inst]} {
+      $inst setPlacementStatus [lindex [dict get $cells $inst] 2]
+    }
+  }
+  check_placement -verbose
+  global_connect
 }
-check_placement -verbose
-global_connect
 
 # WIRES OF TOUCHED NETS
 # A net whose pins changed, or whose cells moved or changed size, loses its
@@ -352,6 +359,44 @@ foreach net [$block getNets] {
     dict set touched $net 1
   }
 }
+
+# MARKERS
+# The signal nets named at the previous route's markers, and those of the
+# cells named there, are routed again too. In R17 the second round's 283
+# markers were shorts and spacing among the hold buffers of the ingress
+# corner, which the router's last passes no longer changed.
+proc marker_nets {report} {
+  set block [ord::get_db_block]
+  set found {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source [split [string trim $sources] " "] {
+      if {![regexp {^(net|inst):(.+)$} $source -> kind name]} continue
+      if {$kind eq "net"} {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set found $net 1
+        }
+      } elseif {[set inst [$block findInst $name]] ne "NULL"} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set found $net 1
+          }
+        }
+      }
+    }
+  }
+  close $file
+  return [dict keys $found]
+}
+set at_markers [marker_nets $previous_drc]
+foreach net $at_markers {
+  dict set touched $net 1
+}
+puts "nets at the previous route's $markers markers: [llength $at_markers]"
+
 foreach net [dict keys $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
