@@ -235,6 +235,12 @@ if {(!$misses && !$markers && $eco_round > 1) || !$repair} {
   exit
 }
 
+# A cell's master without its threshold voltage
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|SL|R)$} $master {} name
+  return $name
+}
+
 # A later round whose timing has no miss but whose route left markers only
 # routes again (see MARKERS below): in R17, rounds 3 and 4 passed on the
 # second round's 283 markers unchanged.
@@ -314,10 +320,6 @@ if {$misses || $eco_round == 1} {
 
   # Only new and resized cells move when the placement is legalized; a cell
   # that changed only its threshold voltage keeps its place (see below)
-  proc footprint {master} {
-    regsub {_ASAP7_75t_(L|SL|R)$} $master {} name
-    return $name
-  }
   foreach inst [$block getInsts] {
     if {[dict exists $cells $inst] && [lindex [dict get $cells $inst] 0] eq [$inst getLocation] &&
         [footprint [lindex [dict get $cells $inst] 1]] eq [footprint [[$inst getMaster] getName]]} {
