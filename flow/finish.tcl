@@ -46,6 +46,25 @@ if {![string is integer -strict $antennas]} {
 }
 puts "antenna violations: $antennas, router markers: [drc_count $build/eco/drc_4.rpt]"
 
+# NET NAMES
+# The SPEF names a net's inner nodes net:index, and a reader takes such a
+# node for a pin of the instance of that name if there is one. In R18 six
+# nets of the first ECO round's branch delays had the name of a buffer, since
+# insert_buffer numbers buffers and nets from one counter, and reading the
+# extracted wires dropped their inner nodes (STA-1652, 768 warnings). Such a
+# net takes a suffix before extraction.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    set name [$net getName]_net
+    if {[$block findNet $name] ne "NULL" || ![$net rename $name]} {
+      error "net [$net getName] has an instance's name and cannot take $name"
+    }
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # FINAL DATABASE AND DEF
 # Written ahead of extraction, which drops the router's patches. Written
 # after it in run R2, the GDS lacked 17 M2 shapes that the database held.
