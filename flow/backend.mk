@@ -26,8 +26,8 @@ $(eval $(call stage,route/1_global,$(FLOW_BUILD)/cts/2_repair.odb,global_route,$
 $(eval $(call stage,route/2_detail,$(FLOW_BUILD)/route/1_global.odb,detail_route,$(BACKEND_FILES)))
 $(eval $(call stage,eco/1_eco,$(FLOW_BUILD)/route/2_detail.odb,eco,flow/eco_clock.tcl $(BACKEND_FILES) $(MODE_SDC_FILES)))
 $(eval $(call stage,eco/2_eco,$(FLOW_BUILD)/eco/1_eco.odb,eco_round2,flow/eco.tcl flow/eco_clock.tcl $(BACKEND_FILES) $(MODE_SDC_FILES)))
-$(eval $(call stage,eco/3_eco,$(FLOW_BUILD)/eco/2_eco.odb,eco_round3,flow/eco.tcl flow/eco_clock.tcl $(BACKEND_FILES) $(MODE_SDC_FILES)))
-$(eval $(call stage,eco/4_eco,$(FLOW_BUILD)/eco/3_eco.odb,eco_round4,flow/eco.tcl flow/eco_clock.tcl $(BACKEND_FILES) $(MODE_SDC_FILES)))
+$(eval $(call stage,eco/3_eco,$(FLOW_BUILD)/eco/2_eco.odb,eco_round3,flow/eco.tcl flow/eco_clock.tcl flow/eco_names.tcl $(BACKEND_FILES) $(MODE_SDC_FILES)))
+$(eval $(call stage,eco/4_eco,$(FLOW_BUILD)/eco/3_eco.odb,eco_round4,flow/eco.tcl flow/eco_clock.tcl flow/eco_names.tcl $(BACKEND_FILES) $(MODE_SDC_FILES)))
 $(eval $(call stage,final/rma_final,$(FLOW_BUILD)/eco/4_eco.odb,finish,$(BACKEND_FILES)))
 
 # Written by the stages beside their databases

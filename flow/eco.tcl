@@ -45,6 +45,17 @@ foreach lib [get_libs asap7sc7p5t_*] {
 }
 define_scene typ -mode default -liberty $typical
 
+# The third and fourth rounds read the previous round's database with its
+# nets named apart from its instances, and their own extraction of its
+# wires (see flow/eco_names.tcl)
+if {[info exists fresh_extraction]} {
+  set ::env(RMA_ECO_STAGE) $previous
+  set ::env(RMA_ECO_SPEF) $build/eco/rma_named$suffix.spef
+  exec openroad -no_init -exit -threads $::env(NUM_CORES) [file join [file dirname [info script]] eco_names.tcl] \
+    >& $build/logs/eco_names$suffix.log
+  set previous ${previous}_named
+  set previous_spef $::env(RMA_ECO_SPEF)
+}
 load_stage $previous
 set ::clock_tree_built 1
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -56,35 +67,8 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # BUFx2 long-wire buffers of the first two rounds drove 16 and 14 fF at 94
 # and 86 ps slew on the path to op_refused, which missed by 24.4 ps.
 estimate_parasitics -placement
-if {[info exists fresh_extraction]} {
-  # NET NAMES
-  # The SPEF names a net's inner nodes net:index, and a reader takes such a
-  # node for a pin of the instance of that name if there is one. In R18 six
-  # nets of the first round's branch delays had the name of a buffer, since
-  # insert_buffer numbers buffers and nets from one counter, so every later
-  # round read their wires with the inner nodes dropped (STA-1652), and the
-  # finish stage, which extracts the wires again, found hold at -0.6 ps at
-  # the fast corner. The third and fourth rounds rename such nets and
-  # extract the wires themselves, as sign-off reads them.
-  set renamed 0
-  set names_block [ord::get_db_block]
-  foreach net [$names_block getNets] {
-    if {[$names_block findInst [$net getName]] ne "NULL"} {
-      set name [$net getName]_net
-      if {[$names_block findNet $name] ne "NULL" || ![$net rename $name]} {
-        error "net [$net getName] has an instance's name and cannot take $name"
-      }
-      incr renamed
-    }
-  }
-  puts "nets renamed apart from instances: $renamed"
-  set previous_spef $build/eco/rma_extracted$suffix.spef
-  extract_corners $previous_spef
-  read_spef -corner typ $previous_spef
-} else {
-  foreach scene {slow fast typ} {
-    read_spef -corner $scene $previous_spef
-  }
+foreach scene {slow fast typ} {
+  read_spef -corner $scene $previous_spef
 }
 
 # STATE BEFORE THE REPAIRS
