@@ -43,16 +43,20 @@ if build.exists():
 build.mkdir(parents=True)
 
 # BENCH RUNS
-# The workload and MBIST runs exactly as the bench lists them, at the core clock's period
+# The workload and MBIST tests with the seeds of the bench runs that list them, at the core
+# clock's period. A run may list several tests (+test=mbist,mbist_tap_reset), and only the one
+# named here runs, so that the window sees that test alone.
 design = json.loads((ROOT / "design.json").read_text())
 bench = design["bench"]
 period = design["clocks"][0]["period_ns"]
 plusargs = {}
 for workload, test in TESTS.items():
-    entries = [entry for entry in bench["plusargs"] if re.search(rf"\+test={test}(\s|$)", entry)]
+    entries = [entry for entry in bench["plusargs"]
+               if test in re.search(r"\+test=(\S+)", entry).group(1).split(",")]
     if len(entries) != 1:
         sys.exit(f"IR ACTIVITY FAIL: design.json lists {len(entries)} bench runs of test {test}")
-    plusargs[workload] = entries[0].split() + [f"+period_ns={period}"]
+    run_arguments = [f"+test={test}" if word.startswith("+test=") else word for word in entries[0].split()]
+    plusargs[workload] = run_arguments + [f"+period_ns={period}"]
 
 # CELL MODELS
 # The kit's Liberty functions of both Vt flavours. The clock gates, whose state table Yosys
