@@ -12,7 +12,20 @@ set failures {}
 # Plain filler cells only, one set for each Vt: decap cells put metal beside
 # the routed wires
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# SUPPLY PINS OF HELD CELLS
+# global_connect skips a dont_touch cell (ODB-0383). The first ECO round's
+# branch delay buffers are dont_touch from their insertion, and R18's
+# sign-off found their 18 supply pins on no net. Held cells are released for
+# the connection and held again.
+set held [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 
 # FINAL CHECKS
 # A row left empty, an illegal cell or a loose supply pin stops the stage.
@@ -34,6 +47,17 @@ foreach inst [$block getInsts] {
 puts [format "rows %.0f um2, cells with fill %.0f um2" $row_area $cell_area]
 if {$cell_area < 0.999 * $row_area} {
   lappend failures [format "fill leaves %.1f um2 of the rows empty" [expr {$row_area - $cell_area}]]
+}
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $loose]} {
+  lappend failures "[llength $loose] supply pins on no net: [lrange $loose 0 9]"
 }
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message]} {
