@@ -518,7 +518,7 @@ Placement and routing
 - Global placement is timing- and routability-driven, with a target density at the padded utilization, so the cells spread evenly. A density screen over the outstanding-request table (run R4) thinned the table to half the density of the other logic but did not lower the router's markers and slowed its second pass, so it was taken out again.
 - Global routing keeps back 65% of M2, 55% of M3, 40% of M4, 30% of M5 and 10% of M6 and M7, so that the long nets move up to M5 to M7 and the lower layers are left to pin access and the grid's via stacks. Signals and clocks use M2 to M7.
 - Hold is repaired after the tree on placement parasitics and in the ECO stage on extracted wires. Setup is repaired after global placement, at the tree, at global route and in the ECO stage.
-- The ECO stage runs in four rounds. A round that finds no setup, hold, slew or load miss on the functional constraints passes the database on unchanged. Otherwise it repairs slew, setup and hold on the functional constraints, the first round after the clock steps under Clocking, then hold with the constraints switched to shift, and routes the touched nets again. The first round works on the extracted wires of the route stage and each later round on those of the round before, so the buffers that one round adds are judged on their routed wires by the next. A net that a round creates or changes is estimated from the placement until it is routed. The setup repair keeps a margin of 20 ps for the wires that change when the touched nets are routed again. It makes no pin swap, because a swap reroutes both nets, and no buffering or buffer removal, because both need whole global routes, which the routed database does not hold.
+- The ECO stage runs in four rounds. A later round that finds no setup, hold, slew or load miss on the functional constraints, and no router marker left by the round before, passes the database on unchanged. One with markers but no miss routes the nets named at the markers again and repairs nothing. Otherwise a round repairs slew, setup and hold on the functional constraints, the first round after the clock steps under Clocking, then hold with the constraints switched to shift, and routes the touched nets again. The first round works on the extracted wires of the route stage and each later round on those of the round before, so the buffers that one round adds are judged on their routed wires by the next. The third and fourth rounds extract those wires again in a session of their own, after giving a suffix to any net named like an instance, because the SPEF's inner nodes (``net:index``) of such a net read as that instance's pins. A net that a round creates or changes is estimated from the placement until it is routed. The setup repair keeps a margin of 20 ps for the wires that change when the touched nets are routed again. It makes no pin swap, because a swap reroutes both nets, and no buffering or buffer removal, because both need whole global routes, which the routed database does not hold.
 - After the slew repair, a load that is still over the limit at the end of a long wire gets a buffer halfway along it, since the repair judges a net by the slew at its driver.
 - The touched nets are routed again by an incremental global route that weighs each layer's resistance for the tenth of nets with the least slack, and then by the detailed router. Without it, the layer assignment prefers the lower layers, and in R12 two long nets of the path to ``hdr_valid`` went down to M2 to M4 and the path missed setup by 87 ps.
 - Before the setup repair, a cell of a failing path that lies off the box between its neighbours on that path, by more than 40 um there and back, is moved to the nearest point of the box (R9: ``_107915_`` at x 51 um between cells at 145.6 and 152.2 um on the path to ``hdr_valid``).
@@ -530,7 +530,8 @@ Clocking
 - Each tap drives two branches, one to the registers of its eighth of the core and one to its clock gates, so the gates get their clock a few levels ahead of their registers. The register branch of each eighth then takes delay buffers, one at a time and at most eight, until its registers arrive on average no more than 10 ps ahead of its gated registers at the slow corner.
 - Each clock gate is copied once for each cluster of at most 12 of its registers and 20 um across, and each copy, an ICGx5 beside its cluster, drives its registers without a tree; CTS builds the trees from the taps to the registers and to the gate copies. With one gate and one tree a table entry, whose registers spread over the whole table, the trees of all entries met at the table's centre (R6: 32 clock cells in one 4 x 4 um bin, and 28 of its 35 router markers).
 - The ten macro clock pins are hung on the register tree after CTS, each on the nearest leaf net that clocks registers and has no clock gate above it, so each macro is clocked with the registers around it. Where that leaves a register on the same leaf net over 50 ps of clock slew at TT, the first ECO round gives the macro pin a buffer of its own beside the leaf driver (eight of ten in R8).
-- The first ECO round also raises the drive of every tree buffer whose sinks see more than 50 ps at TT, up to BUFx24, and of the leaf driver of every port register more than 40 ps after the mean clock arrival, which keeps the sign-off limits of 60 ps and 44.45 ps with some margin for the rerouted clock nets.
+- The trunk's taps are alike, but their routed wires are not. The first ECO round therefore starts by measuring each of the 16 branches on the route's extracted wires. A branch whose registers arrive on average more than 15 ps from the mean over all registers at the slow corner loses the last of its delay buffers, when late, or gains a BUFx4 at its root, when early, for at most three rounds. On R17's route the branch means spread from -39.4 to +41.3 ps about the mean, and the west registers drew hold buffers into the ingress corner.
+- The first ECO round also raises the drive of every tree buffer whose sinks see more than 50 ps at TT, up to BUFx24, and of the leaf driver of every port register more than 40 ps after the mean clock arrival. Register clock pins still over 55 ps at TT then get a BUFx12f of their own among them, and a port register more than 40 ps ahead of the mean that hangs on an inner tree net moves to the nearest leaf below it. These steps keep the sign-off limits of 60 ps and 44.45 ps with some margin for the rerouted clock nets.
 - Clock wires are estimated with M5 resistance until they are routed.
 - ``apb_pclk`` and ``tap_tck`` drive small local trees near the APB registers and the TAP.
 - In shift ``clk`` and ``apb_pclk`` run at 10 ns from one scan clock, and ``tap_tck`` at 20 ns. Delay buffers at the root of ``apb_pclk`` bring its mean insertion to that of ``clk`` at the slow corner, since the handshake synchronizers and ``scan_out`` see the difference as skew (R2 missed shift hold by 146.6 ps with ``apb_pclk`` 151 ps early). The lockup latches cover what remains where chains cross.
