@@ -6,12 +6,12 @@
 # the arrival out and the plain number keeps it.
 #
 #   clock      edge        SS late     FF early
-#   clk        rise         455.95       255.55
-#   clk        fall         486.15       272.23
-#   apb_pclk   rise         443.02       239.36
-#   apb_pclk   fall         483.09       253.66
-#   tap_tck    rise         108.08        57.69
-#   tap_tck    fall         113.66        60.38
+#   clk        rise         460.15       256.58
+#   clk        fall         497.51       268.79
+#   apb_pclk   rise         401.33       216.95
+#   apb_pclk   fall         432.44       228.88
+#   tap_tck    rise         115.88        62.10
+#   tap_tck    fall         121.20        65.26
 
 # CLOCKS
 create_clock -name clk -period 889 [get_ports clk]
@@ -48,41 +48,41 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
 # LINK, WEST
-set_input_delay -clock clk -max 855.95 [get_ports {lnk_req_data[*] lnk_req_eop lnk_req_sop lnk_req_valid lnk_rsp_credit}]
-set_input_delay -clock clk -min 255.55 [get_ports {lnk_req_data[*] lnk_req_eop lnk_req_sop lnk_req_valid lnk_rsp_credit}]
-set_output_delay -clock clk -max -55.95 [get_ports {lnk_req_credit lnk_rsp_data[*] lnk_rsp_eop lnk_rsp_sop lnk_rsp_valid}]
-set_output_delay -clock clk -min -255.55 [get_ports {lnk_req_credit lnk_rsp_data[*] lnk_rsp_eop lnk_rsp_sop lnk_rsp_valid}]
+set_input_delay -clock clk -max 860.15 [get_ports {lnk_req_data[*] lnk_req_eop lnk_req_sop lnk_req_valid lnk_rsp_credit}]
+set_input_delay -clock clk -min 256.58 [get_ports {lnk_req_data[*] lnk_req_eop lnk_req_sop lnk_req_valid lnk_rsp_credit}]
+set_output_delay -clock clk -max -60.15 [get_ports {lnk_req_credit lnk_rsp_data[*] lnk_rsp_eop lnk_rsp_sop lnk_rsp_valid}]
+set_output_delay -clock clk -min -256.58 [get_ports {lnk_req_credit lnk_rsp_data[*] lnk_rsp_eop lnk_rsp_sop lnk_rsp_valid}]
 
 # MEMORY, EAST
-set_input_delay -clock clk -max 810.95 [get_ports {mem_req_credit mem_rsp_data[*] mem_rsp_eop mem_rsp_sop mem_rsp_valid}]
-set_input_delay -clock clk -min 255.55 [get_ports {mem_req_credit mem_rsp_data[*] mem_rsp_eop mem_rsp_sop mem_rsp_valid}]
-set_output_delay -clock clk -max -100.95 [get_ports {mem_req_data[*] mem_req_eop mem_req_sop mem_req_valid mem_rsp_credit}]
-set_output_delay -clock clk -min -255.55 [get_ports {mem_req_data[*] mem_req_eop mem_req_sop mem_req_valid mem_rsp_credit}]
+set_input_delay -clock clk -max 815.15 [get_ports {mem_req_credit mem_rsp_data[*] mem_rsp_eop mem_rsp_sop mem_rsp_valid}]
+set_input_delay -clock clk -min 256.58 [get_ports {mem_req_credit mem_rsp_data[*] mem_rsp_eop mem_rsp_sop mem_rsp_valid}]
+set_output_delay -clock clk -max -105.15 [get_ports {mem_req_data[*] mem_req_eop mem_req_sop mem_req_valid mem_rsp_credit}]
+set_output_delay -clock clk -min -256.58 [get_ports {mem_req_data[*] mem_req_eop mem_req_sop mem_req_valid mem_rsp_credit}]
 
 # FILL, MISS AND REVOCATION, NORTH
-set_input_delay -clock clk -max 900.95 [get_ports {fill_data[*] fill_last fill_valid miss_credit rvk_ack_credit rvk_data[*] rvk_valid}]
-set_input_delay -clock clk -min 255.55 [get_ports {fill_data[*] fill_last fill_valid miss_credit rvk_ack_credit rvk_data[*] rvk_valid}]
-set_output_delay -clock clk -max -10.95 [get_ports {fill_credit miss_data[*] miss_valid rvk_ack_data[*] rvk_ack_valid rvk_credit}]
-set_output_delay -clock clk -min -255.55 [get_ports {fill_credit miss_data[*] miss_valid rvk_ack_data[*] rvk_ack_valid rvk_credit}]
+set_input_delay -clock clk -max 905.15 [get_ports {fill_data[*] fill_last fill_valid miss_credit rvk_ack_credit rvk_data[*] rvk_valid}]
+set_input_delay -clock clk -min 256.58 [get_ports {fill_data[*] fill_last fill_valid miss_credit rvk_ack_credit rvk_data[*] rvk_valid}]
+set_output_delay -clock clk -max -15.15 [get_ports {fill_credit miss_data[*] miss_valid rvk_ack_data[*] rvk_ack_valid rvk_credit}]
+set_output_delay -clock clk -min -256.58 [get_ports {fill_credit miss_data[*] miss_valid rvk_ack_data[*] rvk_ack_valid rvk_credit}]
 
 # APB, NORTH
-set_input_delay -clock apb_pclk -max 2443.02 [get_ports {apb_paddr[*] apb_penable apb_presetn apb_psel apb_pwdata[*] apb_pwrite}]
-set_input_delay -clock apb_pclk -min 239.36 [get_ports {apb_paddr[*] apb_penable apb_presetn apb_psel apb_pwdata[*] apb_pwrite}]
-set_output_delay -clock apb_pclk -max 1556.98 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_output_delay -clock apb_pclk -min -239.36 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay -clock apb_pclk -max 2401.33 [get_ports {apb_paddr[*] apb_penable apb_presetn apb_psel apb_pwdata[*] apb_pwrite}]
+set_input_delay -clock apb_pclk -min 216.95 [get_ports {apb_paddr[*] apb_penable apb_presetn apb_psel apb_pwdata[*] apb_pwrite}]
+set_output_delay -clock apb_pclk -max 1598.67 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay -clock apb_pclk -min -216.95 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # TAP, SOUTH
-set_input_delay -clock tap_tck -max 10108.08 [get_ports {tap_tdi tap_tms}]
-set_input_delay -clock tap_tck -min 57.69 [get_ports {tap_tdi tap_tms}]
+set_input_delay -clock tap_tck -max 10115.88 [get_ports {tap_tdi tap_tms}]
+set_input_delay -clock tap_tck -min 62.10 [get_ports {tap_tdi tap_tms}]
 # TDO is launched on the falling edge of TCK, so its budget counts from that edge
-set_output_delay -clock tap_tck -clock_fall -max 9886.34 [get_ports tap_tdo]
-set_output_delay -clock tap_tck -clock_fall -min -60.38 [get_ports tap_tdo]
+set_output_delay -clock tap_tck -clock_fall -max 9878.80 [get_ports tap_tdo]
+set_output_delay -clock tap_tck -clock_fall -min -65.26 [get_ports tap_tdo]
 
 # SCAN, TEST AND RESET, SOUTH
-set_input_delay -clock clk -max 900.45 [get_ports {rst_n scan_en scan_in[*] test_mode}]
-set_input_delay -clock clk -min 255.55 [get_ports {rst_n scan_en scan_in[*] test_mode}]
-set_output_delay -clock clk -max -11.45 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -255.55 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 904.65 [get_ports {rst_n scan_en scan_in[*] test_mode}]
+set_input_delay -clock clk -min 256.58 [get_ports {rst_n scan_en scan_in[*] test_mode}]
+set_output_delay -clock clk -max -15.65 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -256.58 [get_ports {scan_out[*]}]
 
 # CROSSINGS
 # The APB registers and the counter copies cross between clk and apb_pclk
