@@ -377,6 +377,18 @@ with placement or global-route parasitics as the stage column says.
      - 6,448 tree, 4,931 and 447 in the first two ECO rounds
      - 24,568 (with the macros, at the finish)
      - 57%
+   * - R18
+     - ec52513 as R17, R17's route; ECO stage of commits 47f3ef4 to bc25d79 (branch balance, marker rounds, net names, supply pins)
+     - GDS, views and sign-off: SIGNOFF OPEN, 29 groups pass and goals open on power (54.7 mW against the project's 51.5 mW); every own check passes
+     - +20.5 (sign-off)
+     - 0
+     - +20.5
+     - +0.8 (sign-off, FF, every mode)
+     - 0
+     - 2 markers after the route stage; 0 after the first ECO round, 166 after the second, 0 after the third
+     - 6,448 tree, 4,665 and 379 in the first two ECO rounds
+     - 24,490 (with the macros, at the finish)
+     - 57%
 
 The outline of P1 to P3 and C1 is 446.2 x 102.1 um (core 441.9 x 97.7 um, 4.52:1), and of C2 and R2, on the
 frozen RTL, 445.4 x 102.1 um (core 441.1 x 97.7 um), each set from the synthesized area at 50% utilization. Shift mode (10 ns) has more than 4.9 ns of slack in every run.
@@ -400,4 +412,5 @@ Records
 - `R15: release 1.1 <r15_release.rst>`_
 - `Readings on R14, trials T1 to T11 and R16 <r16_recovery.rst>`_
 - `R17: the stall-cycle and MBIST busy fixes through the release 1.1 flow <r17_fixes.rst>`_
+- `R18: branch balance in the first ECO round, on R17's route <r18_branch_balance.rst>`_
 - `Scan and MBIST simulation on the final netlist <netlist_test_results.rst>`_
