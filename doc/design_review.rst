@@ -212,18 +212,18 @@ After runs R13 and R14 signed the design off, the project was read again without
    * - thin timing margins (B3)
      - Setup +3.4 ps at SS at the payload buffer's ``slot_second[182]``: the ingress FIFO's read index drives the 256-bit slot select through five buffer levels (fanout 13 to 52), and its clock arrives 94 ps after the capturing register's. Hold +5.5 ps in shift, worst slew 318.6 ps against 320 ps. The ECO rounds repair setup only below zero, so the reroute's loss of 18.9 ps stands.
      - medium
-     - The ingress FIFO's head is selected per 32-bit slice by its own copy of the read index and emptiness (the slot select of R13's worst path off one register), and the ECO stage keeps a 40 ps setup margin with a 15 ps goal. The tree under the path is not rebalanced yet.
-     - open: run R16 (runs/r16_recovery.rst) is the first run of the change; release 1.2 closes it
+     - The ingress FIFO's head is selected per 32-bit slice by its own copy of the read index and emptiness (the slot select of R13's worst path off one register), commit a67765d. Sign-off holds a goal of +15 ps at SS.
+     - R18 sign-off (runs/r18_branch_balance.rst): setup +20.5 ps at SS, so the goal is met; worst slew 314.3 ps. Open for hold, which is +0.8 ps at FF at a descriptor macro's write data
    * - heavy hold buffering (B4)
      - About 11,370 hold buffers in 86,975 cells (6,236 from the tree stage, 4,595 and 539 in the first two ECO rounds), behind a ``clk`` insertion of 425 ps and a skew of 82 ps at SS. 54.7 mW at the workload, 13.5 mW of it clock.
      - medium
-     - Measured on R14 by group and cause (runs/r16_recovery.rst). Clock gate copies for clusters of 24 registers, no dummy loads, scan flops in clock-leaf order, the registers behind input ports and the payload macros clocked ahead of the mean, the clock steps on the tree and its global routes, and hold repaired once on the routed wires.
-     - open: trials T1 to T8 and run R16; the routed clock still breaks port skew in the trials, and release 1.2 closes it
+     - Measured on R14 by group and cause (runs/r16_recovery.rst). R16's changes (commits 42819bb to e273250) did not pass sign-off and are off main. On main the first ECO round balances the trunk's branches on the routed wires before its hold repair.
+     - open: R18 carries 6,448 hold buffers from the tree stage and 5,044 from the ECO stage, and draws 54.7 mW at the workload (13.7 mW of clock), against the project's goal of 51.5 mW (signoff/pending)
    * - no memory or run-time margin in the flow (B5)
      - The detailed router peaked at 47.2 GB on a 47 GiB machine without swap (R11), a first attempt of R9 was ended by the kernel for memory, the ECO stage takes up to four rounds that each route the whole block, and ``make signoff`` takes 4.6 to 6.5 hours.
      - medium
-     - Two ECO rounds instead of four. The router's memory grows with the routed part of the block in its first pass, whatever the allocator's arena count (a trial with MALLOC_ARENA_MAX=2 read 11.3 GB at a tenth against 12.2 GB), so routing only the changed nets or bounding the memory is not done.
-     - open: R16's routes peaked at 40.3 GB (route stage) and 43.8 GB (first ECO round's router)
+     - None on main. The router's memory grows with the routed part of the block in its first pass, whatever the allocator's arena count (a trial with MALLOC_ARENA_MAX=2 read 11.3 GB at a tenth against 12.2 GB), so routing only the changed nets or bounding the memory is not done. The third and fourth ECO rounds extract the wires in a child session, since an extraction in the round's session took its router over the machine's memory.
+     - open: R18's ECO routers peaked at 45.4 GB, and one attempt of its third round was ended by the kernel at 47.6 GB
 
 .. |workload| replace:: bench run workload
 .. |read_stream| replace:: bench run read_stream

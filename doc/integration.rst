@@ -6,7 +6,7 @@ Mazaruni-RMA integration notes
 Hand-off views
 --------------
 
-Release 1.1 hands over the views of run R14's final layout, committed in handoff/ (its README names the target of each file). ``make views`` writes every view from the final layout, each in an OpenROAD session of its own, into ``build/flow/views``, and sign-off compares the committed ones with those of each build. The GDS and the netlist are committed compressed, the GDS with its dates cleared. The SPEF is a built view only (``make build/flow/views/rma.spef``). The figures in these notes are those of the release run R15 at the commit tagged v1.1, which resumed on R14's build folder and rebuilt no stage.
+The hand-off views are those of run R18's final layout, committed in handoff/ (its README names the target of each file). ``make views`` writes every view from the final layout, each in an OpenROAD session of its own, into ``build/flow/views``, and sign-off compares the committed ones with those of each build. The GDS and the netlist are committed compressed, the GDS with its dates cleared. The SPEF is a built view only (``make build/flow/views/rma.spef``). The figures in these notes are R18's (runs/r18_branch_balance.rst). Release 1.1's views and figures are those of this file at the commit tagged v1.1.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,7 @@ The outline, pin positions and layers of the LEF are the ones to use. The notes 
 Pin order
 ---------
 
-Every signal pin sits on the die edge of its interface. Pins are on M4 on the west and east edges and on M5 on the north and south edges, each bus in ascending bit order. Along the west and east edges the order counts from south to north, and along the north and south edges from west to east. ``make views`` writes every pin of the final layout to ``rma_pins.csv`` among the hand-off views, with its edge, its place in that order, its direction, its layer and its centre in um from the die's south-west corner. The CSV is the reference. The table below groups the release's CSV (handoff/rma_pins.csv) by interface (die 445.4 x 102.1 um). Run R2 placed every pin where the release has it. The pin placement script fixes the order, and the positions follow from the outline and the macro columns, so they hold as long as the floorplan does.
+Every signal pin sits on the die edge of its interface. Pins are on M4 on the west and east edges and on M5 on the north and south edges, each bus in ascending bit order. Along the west and east edges the order counts from south to north, and along the north and south edges from west to east. ``make views`` writes every pin of the final layout to ``rma_pins.csv`` among the hand-off views, with its edge, its place in that order, its direction, its layer and its centre in um from the die's south-west corner. The CSV is the reference. The table below groups the committed CSV (handoff/rma_pins.csv, the same in release 1.1 and R18) by interface (die 445.4 x 102.1 um). Run R2 placed every pin where the release has it. The pin placement script fixes the order, and the positions follow from the outline and the macro columns, so they hold as long as the floorplan does.
 
 .. list-table::
    :header-rows: 1
@@ -155,19 +155,19 @@ The block has three clocks, each with its own tree from its pin. They are asynch
      - 889 ps (1.125 GHz)
      - 10 ns, from the scan clock
      - trunk from the south-middle pin, eight taps
-     - 425.2 / 329.7 / 274.9 ps
+     - 431.4 / 333.0 / 276.7 ps
    * - ``apb_pclk``
      - 5 ns (200 MHz)
      - 10 ns, from the scan clock
      - local tree at the APB registers, delayed to ``clk``'s insertion
-     - 416.1 / 313.8 / 255.2 ps
+     - 376.4 / 284.1 / 231.8 ps
    * - ``tap_tck``
      - 20 ns (50 MHz), may be stopped
      - 20 ns
      - local tree at the TAP
-     - 100.6 / 76.1 / 62.1 ps
+     - 108.1 / 81.7 / 66.8 ps
 
-The means are the release run's, as sign-off measured them with 5% early and late derates and the mean taken midway between the two. ``make clock-arrivals`` reads the earliest and latest arrival at the registers and macro clock pins in the same way on the hand-off netlist and SPEF (scripts/clock_arrivals.tcl):
+The means are R18's, as sign-off measured them with 5% early and late derates and the mean taken midway between the two. ``make clock-arrivals`` reads the earliest and latest arrival at the registers and macro clock pins in the same way on the hand-off netlist and SPEF (scripts/clock_arrivals.tcl):
 
 .. list-table::
    :header-rows: 1
@@ -177,20 +177,20 @@ The means are the release run's, as sign-off measured them with 5% early and lat
      - SS: earliest to latest, spread
      - TT
      - FF
-   * - ``clk`` (18,981 sinks)
-     - 384.7 to 489.6 ps, 104.8 ps
-     - 297.6 to 385.0 ps, 87.4 ps
-     - 247.6 to 324.3 ps, 76.8 ps
+   * - ``clk`` (19,012 sinks)
+     - 384.8 to 498.9 ps, 114.0 ps
+     - 294.2 to 388.1 ps, 93.9 ps
+     - 242.7 to 324.8 ps, 82.2 ps
    * - ``apb_pclk`` (563)
-     - 386.8 to 425.5 ps, 38.7 ps
-     - 286.7 to 322.6 ps, 35.9 ps
-     - 231.1 to 264.0 ps, 32.9 ps
-   * - ``tap_tck`` (110)
-     - 95.9 to 168.8 ps, 72.9 ps
-     - 72.0 to 126.0 ps, 54.0 ps
-     - 58.2 to 102.1 ps, 43.9 ps
+     - 348.5 to 394.2 ps, 45.7 ps
+     - 261.9 to 300.5 ps, 38.6 ps
+     - 213.0 to 247.2 ps, 34.2 ps
+   * - ``tap_tck`` (112)
+     - 105.6 to 173.9 ps, 68.3 ps
+     - 79.6 to 130.2 ps, 50.6 ps
+     - 64.9 to 105.6 ps, 40.8 ps
 
-The latest ``clk`` sink is the clock pin of a descriptor macro (``g_dsc[1]``), and the earliest a check-stage register. The latest ``tap_tck`` sink is a falling-edge register (``mbist_start``), counted from the falling edge. The flow delays ``apb_pclk`` to ``clk``'s insertion at the tree, and on the routed wires ``apb_pclk`` arrives 9 ps ahead of ``clk`` at SS. Release 1.0 (run R6) had a ``clk`` spread of 183 ps at SS (378.7 to 561.7 ps). The Liberty models carry the insertion delay in their arcs.
+The latest ``clk`` sink is the clock pin of a descriptor macro (``g_dsc[2]``), and the earliest a register of the response path (``retire_index[7]``). The latest ``tap_tck`` sink is a falling-edge register (``mbist_start``), counted from the falling edge. The flow delays ``apb_pclk`` to ``clk``'s insertion at the tree, and on R18's routed wires ``apb_pclk`` arrives 55 ps ahead of ``clk`` at SS (release 1.1: 9 ps), since the first ECO round's branch balance added delay buffers to ``clk`` alone. Release 1.0 (run R6) had a ``clk`` spread of 183 ps at SS (378.7 to 561.7 ps). The Liberty models carry the insertion delay in their arcs.
 
 Every channel on the west, east and north edges is synchronous to ``clk``. The port budgets below count from the block's mean arrival, so a neighbour whose registers on these channels are clocked earlier or later than that gains or loses the difference from its budget. In shift the tester drives ``clk`` and ``apb_pclk`` from one scan clock. The chains cross between the two trees only through lockup latches, and the handshake synchronizers see the difference between the trees as skew, so the chip must deliver both pins from one source with matched delay in shift.
 
@@ -242,40 +242,40 @@ The external delay of a port is the share of its clock period taken outside the 
      - ``clk``
      - 400 ps
      - 4 ns
-     - 855.95, -55.95
+     - 860.15, -60.15
    * - ``mem_*`` (east)
      - ``clk``
      - 355 ps
      - 4 ns
-     - 810.95, -100.95
+     - 815.15, -105.15
    * - ``fill_*``, ``miss_*``, ``rvk_*`` (north)
      - ``clk``
      - 445 ps
      - 4 ns
-     - 900.95, -10.95
+     - 905.15, -15.15
    * - ``apb_*`` (north)
      - ``apb_pclk``
      - 2 ns (40%)
      - 4 ns
-     - 2443.02, 1556.98
+     - 2401.33, 1598.67
    * - ``tap_tms``, ``tap_tdi``, ``tap_tdo`` (south)
      - ``tap_tck``
      - 10 ns (50%)
      - 10 ns
-     - 10108.08, 9886.34
+     - 10115.88, 9878.80
    * - ``scan_*``, ``test_mode``, ``rst_n`` (south)
      - ``clk``
      - 444.5 ps (50%)
      - 4 ns
-     - 900.45, -11.45
+     - 904.65, -15.65
 
 ``tap_tdo`` is launched on the falling edge of ``tap_tck`` and its budget counts from that edge. ``tap_trst_n`` is asynchronous and is bounded to half a ``tap_tck`` period from the pin.
 
-The flow's constraints find the register nearest the mean arrival on the layout and count each budget from its clock pin. The hand-off SDC of each mode (``rma_func.sdc``, ``rma_shift.sdc``, ``rma_capture.sdc`` and ``rma_mbist.sdc``) stands alone instead, with that register's arrival added to each input delay and taken from each output delay as a plain number. A ``-max`` delay carries the late arrival at SS and a ``-min`` delay the early arrival at FF, so the file gives setup at SS and hold at FF exactly as sign-off times them. The last column above is the release's, where ``clk`` reaches the reference register 455.95 ps late at SS and 255.55 ps early at FF, ``apb_pclk`` 443.02 and 239.36 ps, and ``tap_tck`` 108.08 and 57.69 ps (113.66 and 60.38 ps on its falling edge). A ``-min`` delay is therefore 255.55 ps on a ``clk`` input and -255.55 ps on a ``clk`` output. Each file's header lists its arrivals. The shift SDC has its own: ``clk`` 454.81 and 256.46 ps, ``apb_pclk`` 413.24 and 219.06 ps. Release 1.0 (run R6) had 489.69 ps at SS and 277.48 ps at FF for ``clk``. At TT, or for setup at FF and hold at SS, the port paths of the hand-off SDC are off by the change in arrival between corners, and the Liberty model of that corner is the view to use.
+The flow's constraints find the register nearest the mean arrival on the layout and count each budget from its clock pin. The hand-off SDC of each mode (``rma_func.sdc``, ``rma_shift.sdc``, ``rma_capture.sdc`` and ``rma_mbist.sdc``) stands alone instead, with that register's arrival added to each input delay and taken from each output delay as a plain number. A ``-max`` delay carries the late arrival at SS and a ``-min`` delay the early arrival at FF, so the file gives setup at SS and hold at FF exactly as sign-off times them. The last column above is R18's, where ``clk`` reaches the reference register 460.15 ps late at SS and 256.58 ps early at FF, ``apb_pclk`` 401.33 and 216.95 ps, and ``tap_tck`` 115.88 and 62.10 ps (121.20 and 65.26 ps on its falling edge). A ``-min`` delay is therefore 256.58 ps on a ``clk`` input and -256.58 ps on a ``clk`` output. Each file's header lists its arrivals. The shift SDC has its own: ``clk`` 455.83 and 256.19 ps, ``apb_pclk`` 374.96 and 202.89 ps. Release 1.1 had 455.95 and 255.55 ps for ``clk``, and release 1.0 (run R6) 489.69 and 277.48 ps. At TT, or for setup at FF and hold at SS, the port paths of the hand-off SDC are off by the change in arrival between corners, and the Liberty model of that corner is the view to use.
 
-``make check-handoff-sdc`` reads each mode's SDC alone in a fresh OpenSTA session on the hand-off netlist and SPEF, and compares the worst slack and the slack at every port, setup at SS and hold at FF, with what the flow's own constraints give on the same layout. It fails on a difference over 0.5 ps or on any message while the SDC is read, an unmatched object above all. One difference is expected and is reported without failing. Where a crossing bounded by ``set_max_delay -ignore_clock_latency`` ends at an output, the flow's budget leaves the clock arrival out and the plain number keeps it. In the release this affects only the ``apb_pclk`` registers that end a scan chain at ``scan_out[10]`` and ``scan_out[12]`` to ``[15]``, whose timing against ``clk`` has no meaning outside shift (setup at SS 694 to 779 ps under the hand-off SDC, 238 to 323 ps under the flow's). ``make check-handoff-sdc-case`` raises the west inputs' ``clk`` arrival by 30 ps in a copy of the func SDC (tests/cases/handoff_sdc_late_arrival.tcl), and the check must fail on exactly those 260 ports. In the release run it does, while the worst slack stays at 3.36 ps.
+``make check-handoff-sdc`` reads each mode's SDC alone in a fresh OpenSTA session on the hand-off netlist and SPEF, and compares the worst slack and the slack at every port, setup at SS and hold at FF, with what the flow's own constraints give on the same layout. It fails on a difference over 0.5 ps or on any message while the SDC is read, an unmatched object above all. One difference is expected and is reported without failing. Where a crossing bounded by ``set_max_delay -ignore_clock_latency`` ends at an output, the flow's budget leaves the clock arrival out and the plain number keeps it. In R18 this affects only the ``apb_pclk`` registers that end a scan chain at ``scan_out[13]`` to ``[15]``, whose timing against ``clk`` has no meaning outside shift (setup at SS 738 to 794 ps under the hand-off SDC, 278 to 334 ps under the flow's). ``make check-handoff-sdc-case`` raises the west inputs' ``clk`` arrival by 30 ps in a copy of the func SDC (tests/cases/handoff_sdc_late_arrival.tcl), and the check must fail on exactly those 260 ports. In R18 it does, and the worst setup slack goes from 20.52 to 16.36 ps.
 
-``make signoff`` ran ``check-handoff-sdc`` in the release run. Every mode passes, the port slacks agree within 0.01 ps in setup and in hold, and the worst slacks are:
+``make own-checks`` ran ``check-handoff-sdc`` on R18's views. Every mode passes, the port slacks agree within 0.01 ps in setup and in hold, and the worst slacks are:
 
 .. list-table::
    :header-rows: 1
@@ -289,35 +289,35 @@ The flow's constraints find the register nearest the mean arrival on the layout 
      - flow's SDC
      - hand-off SDC
    * - func
-     - 3.36
-     - 3.36
-     - 3.36
-     - 8.16
-     - 8.16
-     - 8.16
+     - 20.52
+     - 20.52
+     - 20.52
+     - 0.77
+     - 0.77
+     - 0.77
    * - shift
-     - 4777.39
-     - 4777.39
-     - 4777.39
-     - 5.55
-     - -8.96
-     - -8.96
+     - 4742.01
+     - 4742.01
+     - 4742.01
+     - 0.77
+     - 0.77
+     - 0.77
    * - capture
-     - 3.36
-     - 3.36
-     - 3.36
-     - 8.16
-     - 8.16
-     - 8.16
+     - 20.52
+     - 20.52
+     - 20.52
+     - 0.77
+     - 0.77
+     - 0.77
    * - mbist
-     - 3.36
-     - 3.36
-     - 3.36
-     - 8.16
-     - 8.16
-     - 8.16
+     - 20.52
+     - 20.52
+     - 20.52
+     - 0.77
+     - 0.77
+     - 0.77
 
-The flow's figures match sign-off's except in shift hold, where the flow's constraints and the hand-off SDC read -8.96 ps at the removal check of ``apb_presetn`` at FF against sign-off's +5.5 ps worst hold (+11.3 ps at that check). The cause is the reference register of the ``apb_pclk`` budgets in shift. With ``scan_en`` at 1, the kit's clock-gate Liberty gives the gate's clock arc the condition ``(ENA) + (!ENA * SE)``, under which the flow's timer leaves the gated ``apb_pclk`` registers out of the mean arrival and picks ``config_hold`` at 219.1 ps at FF. Sign-off times the gated registers and picks a register at 239.4 ps. The hand-off shift SDC carries the flow's number (219.06 ps), so a chip-level timing run with it reports the removal check of ``apb_presetn`` in shift 8.96 ps short at FF, where sign-off, counting from a reference 20 ps later, passes it by 11.3 ps. The two readings differ only in the reference arrival that the budget counts from, and no other port or mode is affected. This stays open in release 1.1: the flow has to time the gated registers as sign-off does before the shift SDC can carry sign-off's reference.
+The flow's figures match sign-off's in every mode. The worst hold at FF, in every mode, is at the write data of a descriptor macro (``g_dsc[2]`` ``wd_in[0]``), whose timing comes from the fakeram's typical view, so it is an estimate. In shift, with ``scan_en`` at 1, the kit's clock-gate Liberty gives the gate's clock arc the condition ``(ENA) + (!ENA * SE)``, under which the flow's timer leaves the gated ``apb_pclk`` registers out of the mean arrival, so the shift SDC's ``apb_pclk`` reference (202.89 ps at FF) can differ from sign-off's. Sign-off reads the removal check of ``apb_presetn`` at +19.1 ps at FF in every mode of R18. The hand-off shift SDC and the flow's constraints agree within 0.01 ps at every port, with a worst hold of +0.77 ps, and the flow's own reading of that removal check was not taken apart in R18.
 
 Power
 -----
@@ -329,7 +329,7 @@ The power grid is built for an assumed chip bump lattice, and a chip that differ
 - The site at (25, 25) um is VDD, and the net alternates along each row and each column.
 - The block's M8 and M9 straps of both nets alternate at a 5 um pair pitch over the whole core, and each 16 um pad lands on three straps of its own net on each layer.
 
-The power below is the release run's. Every macro counts at the specification's figure as if accessed every cycle (3.0 mW for a 256x128 or 64x256 macro, 1.2 mW for a 256x32), because the fakeram views carry only a placeholder, so every figure that includes the macros is an estimate.
+The power below is R18's. Every macro counts at the specification's figure as if accessed every cycle (3.0 mW for a 256x128 or 64x256 macro, 1.2 mW for a 256x32), because the fakeram views carry only a placeholder, so every figure that includes the macros is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -341,27 +341,27 @@ The power below is the release run's. Every macro counts at the specification's 
      - total
      - measured by
    * - workload run (8-flit writes)
-     - 31.5 mW (clock 13.5 mW)
+     - 31.5 mW (clock 13.7 mW)
      - 23.2 mW
      - 54.7 mW
      - sign-off power
    * - sustained write stream
-     - 28.4 mW
+     - 28.3 mW
      - 22.8 mW
-     - 51.2 mW
+     - 51.1 mW
      - own IR check on the final netlist
    * - parallel MBIST
-     - 50.1 mW
+     - 49.8 mW
      - 22.8 mW
-     - 72.9 mW
+     - 72.6 mW
      - own IR check on the final netlist
 
-The IR limit is 3% of the supply per rail at 1.25 times the larger case, parallel MBIST, which is 91.1 mW. The block is checked against all of it, from its bump pads to its cells:
+The IR limit is 3% of the supply per rail at 1.25 times the larger case, parallel MBIST, which is 90.8 mW. The block is checked against all of it, from its bump pads to its cells:
 
-- The own check reads 2.40% on VDD and 2.34% on VSS in that case, worst at hold buffers near x 195 um, and 1.80% and 1.47% in the write stream. Sign-off reads 1.37% (VDD) and 1.11% (VSS) in the workload run at 1x.
+- The own check reads 1.80% on VDD and 1.75% on VSS in that case, worst at a hold buffer at (194.7, 28.4) um and at (250.5, 14.0) um, and 1.29% and 1.38% in the write stream. Sign-off reads 0.98% (VDD) and 1.03% (VSS) in the workload run at 1x. Release 1.1 read 2.40% and 2.34% in the MBIST case.
 - Release 1.0 (run R6) read 2.95% and 2.77% in the MBIST case (100.5 mW at 1.25 times), worst at the clock buffers that crowded at the table's centre, and 49.0 mW in the workload run.
 
-A chip that puts a grid of its own between the bumps and the block must share the 3% out between the levels, because their drops add. With the present grid the block's own figures leave the chip 0.60% on VDD and 0.66% on VSS at 1.25 times the MBIST case. The lattice above assumes that the chip's bumps land on the block's M9 straps directly.
+A chip that puts a grid of its own between the bumps and the block must share the 3% out between the levels, because their drops add. With the present grid the block's own figures leave the chip 1.20% on VDD and 1.25% on VSS at 1.25 times the MBIST case. The lattice above assumes that the chip's bumps land on the block's M9 straps directly.
 
 Test access
 -----------
@@ -407,12 +407,13 @@ These faults on the reset path stay untestable, by scan and by this procedure al
 Sign-off status
 ---------------
 
-Release 1.1, the commit tagged v1.1, hands over the design that runs R13 and R14 signed off: RTL of commit 3f644aa through the flow of commit 53ad4ad, with no stage input changed since commit faaeb58. R14 built it with ``make signoff`` from a clean checkout and an empty build folder, and its sign-off gave SIGNOFF PASS with every own check passing. The release run R15 ran ``make signoff`` from a clean checkout of the release commit (5bfef7c) on R14's build folder, which reran no stage: the sign-off command gave SIGNOFF PASS (30 checks passed, four not applicable), every own check passed and make exited with status 0. ``signoff run signoff/rma.toml --release`` on the same build then gave SIGNOFF PASS with the release bars (31 checks passed, the record compared, three not applicable). The run record is runs/r15_release.rst. The views in handoff/ and every figure in these notes are the release run's.
+The views in handoff/ are R18's layout of the present RTL, which mends two faults of release 1.1: under a lasting stall (NACK FIFO or table full) a fill or revocation at the head of the queue could wait until the link stopped sending, and after a TAP reset during an MBIST run MBIST_CTRL read busy 0 until done (interface specification, Cache contents and TAP). R18 took the route of R17 (release 1.1's flow on that RTL) through the ECO stage of commit bc25d79, the finish and the views. ``signoff run signoff/rma.toml`` on it gave SIGNOFF OPEN: 29 checks passed and four were not applicable, and the only open item is the project's goal of at most 51.5 mW at the workload, where R18 reads 54.7 mW. Every limit of the specification passes, and every own check passed. The design is not signed off while that goal stands open in signoff/pending. R18 restarted from R17's build folder rather than running ``make signoff`` from an empty one (runs/r18_branch_balance.rst).
 
-The release leaves these open:
+R18 leaves these open:
 
-- The hand-off shift SDC reads -8.96 ps at the removal check of ``apb_presetn`` at FF (see Port budgets).
-- Margins are thin: setup +3.4 ps at SS, hold +5.5 ps in shift and +8.2 ps at FF, worst slew 318.6 ps against 320 ps.
-- The release's netlist differs from the interface specification in two places. Under a lasting stall (NACK FIFO or table full) a fill or revocation at the head of the queue can wait until the link stops sending, so a revocation can stay unacknowledged and the rule for a fill that finds the queue empty does not hold. After a TAP reset during an MBIST run, MBIST_CTRL reads busy 0 until done. The RTL of the present design mends both (interface specification, Cache contents and TAP), but no layout of it is signed off yet, so handoff/ still holds release 1.1's views.
+- Hold at FF is +0.77 ps in every mode, at a descriptor macro's write data, and the macros' timing is typical only.
+- Power at the workload is 54.7 mW (13.7 mW of clock) against the project's goal of 51.5 mW.
+
+Release 1.1, the commit tagged v1.1 (run R15), was signed off with SIGNOFF PASS and the release bars (runs/r15_release.rst). Its netlist carries the two faults above.
 
 Release 1.0 (commit b532a2a, run R6) failed sign-off (35 router markers, 6 LVS shorts, setup -114.3 ps) and is superseded. Every figure that involves a macro rests on the fakeram abstract views and is an estimate.
