@@ -3,8 +3,6 @@ source [file join [file dirname [info script]] corners.tcl]
 
 read_fast_corner
 load_stage eco/4_eco
-set ::clock_tree_built 1
-read_sdc $root/constraints/rma_flow.sdc
 set block [ord::get_db_block]
 set failures {}
 
@@ -96,6 +94,13 @@ write_db $build/final/rma_final.odb
 write_def $build/final/rma_final.def
 
 extract_corners $build/final/rma_final.spef
+
+# FINAL REPORT
+# The SDC is read after the extracted wires, so that the port budgets count
+# from a reference register chosen on them, as sign-off does. Read ahead of
+# them in R18, the report gave hold -0.7 ps at FF where sign-off read +0.8 ps.
+set ::clock_tree_built 1
+read_sdc $root/constraints/rma_flow.sdc
 puts "final"
 report_clock_arrivals {clk apb_pclk}
 report_corners
