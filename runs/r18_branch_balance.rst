@@ -144,10 +144,20 @@ such net before its extraction. The branch step still names its nets so, and the
 read them so; renaming the nets at the step would change the first round, so that is left for the next
 run of the whole stage. How much the dropped nodes moved the second round's repairs was not measured.
 
-The finish stage's own report reads the SDC before the SPEF, so the port budgets count from a reference
-arrival on placement estimates (an open item of release 1.1). On the final database it read hold -0.7 ps
-at FF (TNS -5 ps), where the fourth round, on the same wires with the SDC read after them, read +0.8 ps.
-Sign-off reads the SDC after the SPEF.
+The finish stage's own report read the SDC before the SPEF, so the port budgets counted from a
+reference arrival on placement estimates (an open item of release 1.1). On the final database it read
+hold -0.7 ps at FF (TNS -5 ps), where the fourth round, on the same wires with the SDC read after them,
+read +0.8 ps. Commit cebd474 reads the SDC after extraction. The finish and the views ran again on a copy
+of R18's build folder at that commit (6 threads, 16 minutes), and the report then read what sign-off
+reads:
+
+.. code-block:: text
+
+   slow corner: setup WNS 20.5 TNS 0, hold WNS 12.6 TNS 0
+   fast corner: setup WNS 209.0 TNS 0, hold WNS 0.8 TNS 0
+
+The DEF and every committed view came out byte for byte as before, so the sign-off below stands for that
+commit too.
 
 Sign-off
 --------
@@ -236,7 +246,6 @@ Left open
 - The power goal, 54.7 mW against 51.5 mW (signoff/pending).
 - Hold at FF is +0.8 ps at a descriptor macro's write data, whose timing is the fakeram's typical view.
 - The branch step's shared name prefix, and the two first rounds' reading of six nets without inner nodes.
-- The finish stage's own report, which reads the SDC before the SPEF.
 - The ECO routers peak at 45 GB on the 47 GiB machine, so nothing of size can run beside them.
 - This run is not a ``make signoff`` from an empty folder: it restarted from R17's route with the
   rounds 1 and 2 kept by hand as described above.

@@ -23,8 +23,8 @@ R18 is R17's route of that RTL (release 1.1's flow through the detailed route) t
 stage of commits 47f3ef4 to bc25d79: a branch balance of the clock trunk's taps at the start of the
 first ECO round, rounds that route again where router markers are left, and the net and supply fixes
 that the run turned up (runs/r18_branch_balance.rst, with what ran and what was done by hand).
-Sign-off on R18 (`signoff run signoff/rma.toml` and `make own-checks` at commit bc25d79, whose stage
-inputs main keeps unchanged) gives **SIGNOFF OPEN**: 29 checks pass and every limit of the specification
+Sign-off on R18 (`signoff run signoff/rma.toml` and `make own-checks` at commit bc25d79; the finish of
+commit cebd474 gives the same views byte for byte) gives **SIGNOFF OPEN**: 29 checks pass and every limit of the specification
 is met, every own check passes, and the one open item is the project's own goal of at most 51.5 mW at the
 workload, where R18 reads 54.7 mW (signoff/pending). The design is therefore not signed off. R18 restarted
 from R17's build folder, so it is not a `make signoff` from an empty one. The hand-off views in handoff/
@@ -41,9 +41,9 @@ signed-off database was made for the RTL fixes, so there are no ECO scripts or p
 
 The figures are R18's sign-off and own checks at commit bc25d79 (runs/r18_branch_balance.rst), with
 release 1.1 (run R15, runs/r15_release.rst) for comparison. The other runs are in runs/runs.rst. `.ci/run`
-passed from a clean clone with an empty HOME at commit 6ac7015 (19.3 min on 4 threads, beside R18's finish
-and views), and in the landing check at commit e3bf054 (13.5 min); later commits change only documents and
-the run record.
+passed from a clean clone with an empty HOME at commit 54c4c9b (16.7 min on 8 threads, beside the finish
+and views of cebd474); the later commits change only the finish stage's report, which CI does not run,
+and documents.
 
 | target | specification | measured on R18 | release 1.1 (R15) | check |
 |---|---|---|---|---|
@@ -158,8 +158,6 @@ signoff/rma.toml keeps two goals of the project beyond the specification's limit
   share a buffer's name, and the first two rounds read those nets' SPEF without their inner nodes. Later
   rounds and the finish rename such nets first. Naming them apart at the step changes the first round, so
   it waits for the next run of the whole ECO stage.
-- The finish stage's own report reads the SDC ahead of the SPEF, so its port budgets count from a
-  reference arrival on placement estimates (hold -0.7 ps at FF there in R18, +0.8 ps in sign-off).
 - The ECO stage's routers peak at about 45 GB on a machine with 47 GiB and no swap, and an extraction in the
   same session took one over (the kernel ended it at 47.6 GB). Nothing else of size can run beside them.
   Each round's router visits the whole block in every pass.
