@@ -411,7 +411,7 @@ The views in handoff/ are R18's layout of the present RTL, which mends two fault
 
 R18 leaves these open:
 
-- Hold at FF is +0.77 ps in every mode, at a descriptor macro's write data, and the macros' timing is typical only.
+- Hold at FF is +0.77 ps in every mode, at a descriptor macro's write data, and the macros' timing is typical only. Two endpoints are under +5 ps at FF, both descriptor macro write-data pins, and 29 under +10 ps.
 - Power at the workload is 54.7 mW (13.7 mW of clock) against the project's goal of 51.5 mW.
 
 Release 1.1, the commit tagged v1.1 (run R15), was signed off with SIGNOFF PASS and the release bars (runs/r15_release.rst). Its netlist carries the two faults above.

@@ -245,6 +245,10 @@ Left open
 
 - The power goal, 54.7 mW against 51.5 mW (signoff/pending).
 - Hold at FF is +0.8 ps at a descriptor macro's write data, whose timing is the fakeram's typical view.
+  scripts/readings/hold_margin.tcl on the final database (functional constraints, read after the SPEF)
+  counts 2 endpoints under +5 ps at FF, both descriptor macro write-data pins, and 29 under +10 ps: 10 at
+  the descriptor macros, 8 in the table's entries, 4 in the fill queue and 7 elsewhere. None is under
+  +10 ps at SS.
 - The branch step's shared name prefix, and the two first rounds' reading of six nets without inner nodes.
 - The ECO routers peak at 45 GB on the 47 GiB machine, so nothing of size can run beside them.
 - This run is not a ``make signoff`` from an empty folder: it restarted from R17's route with the

@@ -150,7 +150,10 @@ signoff/rma.toml keeps two goals of the project beyond the specification's limit
   tree stage and 5,044 from the ECO stage. R16's flow changes reached 51.57 mW but missed setup and the
   clock limits (runs/r16_recovery.rst); they stay in main's history (commits 42819bb to e273250).
 - Hold at FF is +0.8 ps in every mode, at a descriptor macro's write data, whose timing comes from the
-  fakeram's typical view. The ECO stage repairs hold to zero, not to a margin.
+  fakeram's typical view. The ECO stage repairs hold to zero, not to a margin. On R18's final database
+  with the flow's functional constraints, 2 endpoints are under +5 ps at FF (both descriptor macro
+  write-data pins) and 29 under +10 ps (10 at the descriptor macros, 8 in the table's entries), and none
+  at SS (scripts/readings/hold_margin.tcl).
 - R18 is not a `make signoff` from an empty folder. It restarted from R17's route, and the databases of
   the first two ECO rounds were kept by hand through commits that do not change what those rounds do
   (runs/r18_branch_balance.rst). A clean build runs the same steps, which no run has yet shown.
