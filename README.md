@@ -132,7 +132,7 @@ are never committed.
 | formal/ | the SBY harness and configuration of the mutant proof |
 | constraints/ | SDC by mode (func, shift, capture, mbist) |
 | flow/ | ORFS synthesis settings and the project's Tcl stages |
-| scripts/ | the project's own checks, the clock arrival reading and the GDS date clearing of the hand-off |
+| scripts/ | the project's own checks, the clock arrival reading, the GDS date clearing of the hand-off, and in scripts/readings the readings of layouts that run records quote |
 | signoff/ | the sign-off configuration, the locked limits, the bump feed points and the open items |
 | handoff/ | the hand-off views of the current release, generated (see its README) |
 | doc/ | specification, interface, design review and integration notes |
