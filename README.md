@@ -41,9 +41,8 @@ signed-off database was made for the RTL fixes, so there are no ECO scripts or p
 
 The figures are R18's sign-off and own checks at commit bc25d79 (runs/r18_branch_balance.rst), with
 release 1.1 (run R15, runs/r15_release.rst) for comparison. The other runs are in runs/runs.rst. `.ci/run`
-passed from a clean clone with an empty HOME at commit 54c4c9b (16.7 min on 8 threads, beside the finish
-and views of cebd474); the later commits change only the finish stage's report, which CI does not run,
-and documents.
+passed from a clean clone with an empty HOME at commit 59f9ef6 (17.0 min on 8 threads, alone, exit 0);
+the later commit changes only this line.
 
 | target | specification | measured on R18 | release 1.1 (R15) | check |
 |---|---|---|---|---|
